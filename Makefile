@@ -15,6 +15,8 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEFS      := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SC_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON       ?= python3
 
 # Liberty of one corner in all three thresholds: SS is the platform's WC set, TT its TC and FF its BC.
 corner_libs = $(foreach vt,LVT RVT SLVT, \
@@ -24,6 +26,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT, \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SS_LIBS := $(call corner_libs,SS)
+FF_LIBS := $(call corner_libs,FF)
 
 # DESIGN
 RTL_FILES ?= rtl/rxbuf_pkg.sv $(filter-out rtl/rxbuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -34,9 +37,13 @@ FLOW_COMMON := flow/common.tcl flow/scan.tcl
 PORT_VIEWS := $(BUILD)/rxbuf_port/views
 rxbuf_port_MACRO_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef
 rxbuf_port_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
+rxbuf_port_FAST_MACRO_LIBS := $(rxbuf_port_MACRO_LIBS)
+rxbuf_port_GDS        :=
 rxbuf_port_BLACKBOXES :=
 rxbuf_MACRO_LEFS      := $(LEF_DIR)/fakeram7_256x256.lef $(PORT_VIEWS)/rxbuf_port.lef
 rxbuf_MACRO_LIBS      := $(LIB_DIR)/fakeram7_256x256.lib $(PORT_VIEWS)/rxbuf_port_SS.lib
+rxbuf_FAST_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(PORT_VIEWS)/rxbuf_port_FF.lib
+rxbuf_GDS             := $(BUILD)/rxbuf_port/final.gds
 rxbuf_BLACKBOXES      := rxbuf_port
 
 # CONTENT STAMPS
@@ -50,16 +57,28 @@ endef
 
 layout_env = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SETTINGS=flow/$(1)/config.mk \
 	SDC=constraints/$(1).func.sdc PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
-	SC_LEFS="$(SC_LEFS)" LIBS="$(SS_LIBS)" MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)"
+	SC_LEFS="$(SC_LEFS)" LIBS="$(SS_LIBS)" MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	FAST_LIBS="$(FF_LIBS)" FAST_MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)"
+
+# From the clock tree on, a level's route.mk adds to its settings.
+late_settings = flow/$(1)/config.mk flow/$(1)/route.mk
 
 define level_rules
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.def
 $(1)-place: $(BUILD)/$(1)/placed.def
+$(1)-cts: $(BUILD)/$(1)/cts.def
+$(1)-groute: $(BUILD)/$(1)/groute.def
+$(1)-route: $(BUILD)/$(1)/final.def
+$(1)-gds: $(BUILD)/$(1)/final.gds
 synth: $(1)-synth
 floorplan: $(1)-floorplan
 place: $(1)-place
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+cts: $(1)-cts
+groute: $(1)-groute
+route: $(1)-route
+gds: $(1)-gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-gds
 
 # SYNTHESIS
 $(BUILD)/$(1)/synth.stamp: $(RTL_FILES) constraints/$(1).func.sdc tools/synth.tcl $($(1)_MACRO_LIBS) FORCE
@@ -91,6 +110,42 @@ $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.def constraints/$(1).func.sdc
 $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/place.stamp
 	@echo "$(1): placement, log in $(BUILD)/$(1)/logs/place.log"
 	@$(call layout_env,$(1)) $(RUN_LAYOUT) flow/place.tcl > $(BUILD)/$(1)/logs/place.log 2>&1
+
+# CLOCK TREE
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/placed.def constraints/$(1).func.sdc flow/cts.tcl \
+		flow/$(1)/config.mk flow/$(1)/route.mk flow/$(1)/clocks.tcl flow/shift_hold.tcl flow/corners.tcl \
+		constraints/$(1).shift.sdc $(FLOW_COMMON) $($(1)_FAST_MACRO_LIBS) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TECH_LEF) $(SC_LEFS) $(SS_LIBS) $(FF_LIBS) $(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/cts.def $(BUILD)/$(1)/cts.v $(BUILD)/$(1)/cts.odb &: $(BUILD)/$(1)/cts.stamp
+	@echo "$(1): clock tree, log in $(BUILD)/$(1)/logs/cts.log"
+	@$(call layout_env,$(1)) SETTINGS="$(call late_settings,$(1))" $(RUN_LAYOUT) flow/cts.tcl > $(BUILD)/$(1)/logs/cts.log 2>&1
+	@$(call layout_env,$(1)) SETTINGS="$(call late_settings,$(1))" SDC=constraints/$(1).shift.sdc \
+		$(RUN_LAYOUT) flow/shift_hold.tcl > $(BUILD)/$(1)/logs/shift_hold.log 2>&1
+
+# GLOBAL ROUTE
+$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.def constraints/$(1).func.sdc flow/groute.tcl \
+		flow/$(1)/config.mk flow/$(1)/route.mk flow/corners.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TECH_LEF) $(SC_LEFS) $(SS_LIBS) $(FF_LIBS) $(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/groute.def $(BUILD)/$(1)/groute.v &: $(BUILD)/$(1)/groute.stamp
+	@echo "$(1): global route, log in $(BUILD)/$(1)/logs/groute.log"
+	@$(call layout_env,$(1)) SETTINGS="$(call late_settings,$(1))" $(RUN_LAYOUT) flow/groute.tcl > $(BUILD)/$(1)/logs/groute.log 2>&1
+
+# DETAILED ROUTE AND FILL
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/groute.def constraints/$(1).func.sdc flow/route.tcl \
+		flow/$(1)/config.mk flow/$(1)/route.mk flow/corners.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TECH_LEF) $(SC_LEFS) $(SS_LIBS) $(FF_LIBS) $(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/route.stamp
+	@echo "$(1): detailed route, log in $(BUILD)/$(1)/logs/route.log"
+	@$(call layout_env,$(1)) SETTINGS="$(call late_settings,$(1))" $(RUN_LAYOUT) flow/route.tcl > $(BUILD)/$(1)/logs/route.log 2>&1
+
+# GDS
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $($(1)_GDS)
+	@echo "$(1): GDS merge, log in $(BUILD)/$(1)/logs/gds.log"
+	@$(call layout_env,$(1)) FINAL_DEF=$(BUILD)/$(1)/final.def FINAL_GDS=$$@ \
+		CELL_GDS="$(SC_GDS) $($(1)_GDS)" GDS_ALLOW_EMPTY='fake.*' $(PYTHON) flow/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -100,7 +155,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 VIEW_CORNERS := SS TT FF
 PORT_VIEW_FILES := $(PORT_VIEWS)/rxbuf_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_VIEWS)/rxbuf_port_$(corner).lib)
 
-$(PORT_VIEWS)/views.stamp: $(BUILD)/rxbuf_port/placed.def constraints/rxbuf_port.func.sdc flow/views.tcl FORCE
+$(PORT_VIEWS)/views.stamp: $(BUILD)/rxbuf_port/final.def $(BUILD)/rxbuf_port/final.spef constraints/rxbuf_port.func.sdc flow/views.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(PORT_VIEW_FILES) &: $(PORT_VIEWS)/views.stamp

@@ -1,13 +1,15 @@
 # SETTINGS
-# The level's config.mk holds KEY = value lines, which take over any variable of that name.
-proc read_settings {file} {
-    set handle [open $file]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-            set ::env($name) $value
+# The level's settings files hold KEY = value lines, which take over any variable of that name.
+proc read_settings {files} {
+    foreach file $files {
+        set handle [open $file]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+                set ::env($name) $value
+            }
         }
+        close $handle
     }
-    close $handle
 }
 
 # LOADING AND SAVING

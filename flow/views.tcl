@@ -1,7 +1,7 @@
 source flow/common.tcl
 read_settings $::env(SETTINGS)
 load_libraries
-read_db $::env(BUILD_DIR)/placed.odb
+read_db $::env(BUILD_DIR)/final.odb
 
 # The timing view is written from the SDC without its driving cells, since the model would
 # otherwise count the port driver into every arc.
@@ -14,9 +14,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $views/view.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(BUILD_DIR)/final.spef
 
 set corner $::env(CORNER)
 write_timing_model -library_name $::env(LEVEL)_$corner $views/$::env(LEVEL)_$corner.lib

@@ -7,6 +7,7 @@ export CORE_MARGIN       = 1.08
 export PLACE_SITE        = asap7sc7p5t
 export MACRO_ROW_Y       = 10.0
 export MACRO_CHANNEL     = 12.0
+export MACRO_BACK_GAP    = 0.216
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_R

@@ -27,7 +27,8 @@ puts "floorplan: core [format %.3f $core_width] x [format %.3f [expr {$rows * $r
 # CDC MACROS
 # Nine register files stand in one row above the link input registers, in bit order from the
 # west. Pairs face each other across a pin channel (MY on the left, R0 on the right) and stand
-# back to back with the next pair; the ninth faces a channel of its own on the east.
+# back to back with the next pair, a few sites apart so that their obstructions keep the metal
+# spacing; the ninth faces a channel of its own on the east.
 set macros [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
     $inst getName
@@ -35,7 +36,7 @@ set macros [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
 set macro_master [[ord::get_db] findMaster fakeregfile_64x64]
 set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
 set channel $::env(MACRO_CHANNEL)
-set pair_width [expr {2 * $macro_width + $channel}]
+set pair_width [expr {2 * $macro_width + $channel + $::env(MACRO_BACK_GAP)}]
 set pairs [expr {[llength $macros] / 2}]
 set row_width [expr {$pairs * $pair_width + ([llength $macros] % 2) * ($macro_width + $channel)}]
 set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]

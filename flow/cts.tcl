@@ -1,0 +1,35 @@
+source flow/common.tcl
+source flow/corners.tcl
+read_settings $::env(SETTINGS)
+
+load_corners
+read_db $::env(BUILD_DIR)/placed.odb
+read_layout_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CLOCK WIRES
+# The tree's trunks are routed on M5 and above, whose resistance is under half the platform's
+# clock estimate.
+set_wire_rc -clock -layer M5
+
+# CLOCK TREES
+source flow/$::env(LEVEL)/clocks.tcl
+
+# The port delays count from the mean arrival of the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_layout_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+note_hold_scenes "func: slow fast"
+estimate_parasitics -placement
+report_stage cts_func
+save_stage cts_func

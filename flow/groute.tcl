@@ -1,0 +1,31 @@
+source flow/common.tcl
+source flow/corners.tcl
+read_settings $::env(SETTINGS)
+
+load_corners
+read_db $::env(BUILD_DIR)/cts.odb
+set ::clock_tree_built 1
+read_layout_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# GLOBAL ROUTE
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage groute
+save_stage groute

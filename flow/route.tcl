@@ -1,0 +1,34 @@
+source flow/common.tcl
+source flow/corners.tcl
+read_settings $::env(SETTINGS)
+
+load_corners
+read_db $::env(BUILD_DIR)/groute.odb
+set ::clock_tree_built 1
+read_layout_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $::env(BUILD_DIR)/reports
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+# ROUTED REPAIR
+# Timing is repaired on extracted wires, and each round is routed again.
+repair_routed_timing -extract_args "-ext_model_file $rules" \
+    -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+check_wiring
+save_stage final
+
+# FINAL TIMING
+extract_parasitics -ext_model_file $rules
+write_spef $::env(BUILD_DIR)/final.spef
+report_stage final

@@ -1,0 +1,20 @@
+# PLANNED OFFSETS
+# The payload macros are clocked ahead of the registers that feed them, so that their hold needs
+# no buffers, and the registers that capture the partitions' outputs ahead of the partitions'
+# output registers, for the same reason at the boundary. The tree builds both as skew.
+set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x256" *] -filter "name == clk"]
+set_clock_latency -[expr {$::env(MACRO_CLOCK_OFFSET)}] $macro_clocks
+
+set partition_outputs [get_pins -of_objects [get_cells -filter "ref_name == rxbuf_port" *] -filter "direction == output"]
+set capture_clocks {}
+foreach pin [get_fanout -from $partition_outputs -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_sequential]} continue
+    lappend capture_clocks {*}[get_pins -of_objects $cell -filter "is_clock"]
+}
+set capture_clocks [lsort -unique $capture_clocks]
+puts "clocks: [llength $macro_clocks] macro clock pins, [llength $capture_clocks] capture registers offset"
+set_clock_latency -[expr {$::env(CAPTURE_CLOCK_OFFSET)}] $capture_clocks
+
+# TREES
+clock_tree_synthesis -max_skew 40 -apply_ndr half -latency_as_skew
