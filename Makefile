@@ -6,7 +6,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place views early check pictures ci clean FORCE
+.PHONY: all synth floorplan place cts groute route gds views early check pictures ci signoff clean FORCE
 
 # KIT
 FLOW_HOME    ?= /opt/orfs/flow
@@ -165,7 +165,7 @@ $(PORT_VIEW_FILES) &: $(PORT_VIEWS)/views.stamp
 
 views: $(PORT_VIEW_FILES)
 
-all: place views
+all: gds views
 
 # EARLY SIGN-OFF
 early: place views
@@ -175,11 +175,12 @@ early: place views
 	done; exit $$status
 
 # FLOORPLAN AND SCAN CHECKS
-# The check must also fail on the settings in tests/cases, which break three targets.
-check: place views
-	@$(call layout_env,rxbuf_port) python3 checks/floorplan.py rxbuf_port
-	@$(call layout_env,rxbuf) python3 checks/floorplan.py rxbuf
-	@if $(call layout_env,rxbuf_port) python3 checks/floorplan.py rxbuf_port \
+# The routed layout is held to the targets, utilization included. The check must also fail on
+# the settings in tests/cases, which break three targets.
+check: all
+	@$(call layout_env,rxbuf_port) python3 checks/floorplan.py rxbuf_port --def $(BUILD)/rxbuf_port/final.def
+	@$(call layout_env,rxbuf) python3 checks/floorplan.py rxbuf --def $(BUILD)/rxbuf/final.def
+	@if $(call layout_env,rxbuf_port) python3 checks/floorplan.py rxbuf_port --def $(BUILD)/rxbuf_port/final.def \
 		--settings flow/rxbuf_port/config.mk --settings tests/cases/rxbuf_port.bad.mk > $(BUILD)/rxbuf_port/bad_settings.log; then \
 		echo "the floorplan check passed bad settings"; exit 1; \
 	else echo "the floorplan check rejects tests/cases/rxbuf_port.bad.mk:"; grep FAIL $(BUILD)/rxbuf_port/bad_settings.log; fi
@@ -193,25 +194,48 @@ pictures: place
 	@$(call picture_rule,rxbuf_port)
 	@$(call picture_rule,rxbuf)
 
-# The README's picture is generated here and committed: the placed top at 1.4 um a pixel.
-doc/rxbuf_placed.png: $(BUILD)/rxbuf/placed.def flow/picture.tcl
-	$(call layout_env,rxbuf) STAGE=placed PICTURE_RESOLUTION=1.4 QT_QPA_PLATFORM=offscreen \
+# The README's pictures are generated here and committed: each routed level, the top at 1.4 um
+# a pixel and the partition at 0.35.
+doc/rxbuf_routed.png: $(BUILD)/rxbuf/final.def flow/picture.tcl
+	$(call layout_env,rxbuf) STAGE=final PICTURE_RESOLUTION=1.4 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/rxbuf/logs/readme_picture.log 2>&1
-	cp $(BUILD)/rxbuf/placed.png $@
+	cp $(BUILD)/rxbuf/final.png $@
+
+doc/rxbuf_port_routed.png: $(BUILD)/rxbuf_port/final.def flow/picture.tcl
+	$(call layout_env,rxbuf_port) STAGE=final PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/rxbuf_port/logs/readme_picture.log 2>&1
+	cp $(BUILD)/rxbuf_port/final.png $@
 
 # CONTINUOUS INTEGRATION
+CI_GROUPS := lock,design,bench,mutants,coverage
+
 ci: all
-	signoff run -j $(THREADS) signoff/rxbuf_port.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-rxbuf_port
-	signoff run -j $(THREADS) signoff/rxbuf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-rxbuf
-	$(MAKE) early check equiv fourstate fourstate-fault scan-shift scan-fault
+	signoff run -j $(THREADS) signoff/rxbuf_port.toml --only $(CI_GROUPS) --out $(BUILD)/signoff-ci-rxbuf_port
+	signoff run -j $(THREADS) signoff/rxbuf.toml --only $(CI_GROUPS) --out $(BUILD)/signoff-ci-rxbuf
+	$(MAKE) early check equiv fourstate fourstate-fault scan-shift scan-fault targets targets-fault
+
+# SIGN-OFF
+# One whole run a level, the partition first, since the top takes its GDS and views. The own
+# checks of the targets that sign-off does not measure follow.
+signoff: all
+	status=0; for level in $(LEVELS); do \
+		signoff run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 # CHECKS, EQUIVALENCE AND SIMULATIONS OF THE LAYOUT
-# The equivalence checker takes the placed netlist, whose scan chains are stitched.
-EQUIV_NETLIST_rxbuf_port := $(BUILD)/rxbuf_port/placed.v
-EQUIV_NETLIST_rxbuf      := $(BUILD)/rxbuf/placed.v
+# The equivalence checker, the scan shift and the four-state simulations and the own checks take
+# the routed netlists and databases.
+EQUIV_NETLIST_rxbuf_port := $(BUILD)/rxbuf_port/final.v
+EQUIV_NETLIST_rxbuf      := $(BUILD)/rxbuf/final.v
+FOURSTATE_NETLIST_rxbuf_port := $(BUILD)/rxbuf_port/final.v
+FOURSTATE_NETLIST_rxbuf      := $(BUILD)/rxbuf/final.v
+SCAN_STAGE               := final
+CHECK_STAGE              := final
+CLOCK_SPEF_rxbuf_port    := $(BUILD)/rxbuf_port/final.spef
+CLOCK_SPEF_rxbuf         := $(BUILD)/rxbuf/final.spef
 EQUIV_SCAN_rxbuf_port    := 1
 EQUIV_SCAN_rxbuf         := 1
 -include tools/equiv.mk checks/checks.mk tools/scan/scan.mk tools/fourstate/fourstate.mk

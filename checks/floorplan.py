@@ -217,7 +217,7 @@ def check_utilization(report, settings, design, masters, target):
     ys = [y for _, y in design["die"]]
     core = (max(xs) - min(xs) - 2 * margin) * (max(ys) - min(ys) - 2 * margin)
     placed = 100 * area / core
-    report.check(abs(placed - target) <= 2, "utilization: %.1f%% placed (cells, taps and macros over the core), target %g%% within 2 points" % (placed, target))
+    report.check(abs(placed - target) <= 2, "utilization: %.1f%% in the layout (cells, taps and macros over the core), target %g%% within 2 points" % (placed, target))
     return placed
 
 

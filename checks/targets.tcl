@@ -13,7 +13,8 @@ set micron [$block getDbUnitsPerMicron]
 
 # CELL CLASSES
 # Taps, fill, decap and end caps hold no logic, so they stay out of the cell counts and the
-# standard-cell area. Utilization counts them, since they take row space.
+# standard-cell area. Utilization counts taps, decap and end caps, which the floorplan must hold,
+# but not the fill that takes the rows' leftover space after routing.
 proc is_physical {master} {
     expr {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST
                                 ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
@@ -28,6 +29,7 @@ proc area_um2 {master} {
 set cell_count 0
 set cell_area 0.0
 set physical_area 0.0
+set fill_area 0.0
 set macro_area 0.0
 set slvt_count 0
 set hold_buffers {}
@@ -39,7 +41,11 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[is_physical $master]} {
-        set physical_area [expr {$physical_area + [area_um2 $master]}]
+        if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+            set fill_area [expr {$fill_area + [area_um2 $master]}]
+        } else {
+            set physical_area [expr {$physical_area + [area_um2 $master]}]
+        }
         continue
     }
     incr cell_count
@@ -49,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 if {$cell_count == 0} { give_up "no standard cells in $::env(DB)" }
 note [format "%d standard cells of %.1f um2, %.1f um2 of taps and fill, %.1f um2 of macros and blocks" \
-    $cell_count $cell_area $physical_area $macro_area]
+    $cell_count $cell_area [expr {$physical_area + $fill_area}] $macro_area]
 
 # HOLD BUFFERS
 # Hold repair names its buffers hold<N> (HOLD_PATTERN, a regular expression, can widen that for

@@ -26,8 +26,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
 source /opt/signoff/sdc.tcl
 
 # LINK PORTS (pclk0 to pclk3)
+# The mean arrival is found once a clock and kept, since each search times every register.
+set outside_of [dict create]
 foreach port {0 1 2 3} {
     set outside [at_mean_arrival pclk$port]
+    dict set outside_of pclk$port $outside
     set_input_delay {*}$outside -max 450 [get_ports rx${port}_*]
     set_input_delay {*}$outside -min 0 [get_ports rx${port}_*]
     set_output_delay {*}$outside -max 400 [get_ports fc${port}_*]
@@ -69,11 +72,12 @@ set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[0]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[0]}]
 set fast_scan_in {}
 set fast_scan_out {}
+dict set outside_of core_clk $core_outside
 for {set chain 1} {$chain < 64} {incr chain} {
     set clock core_clk
     if {$chain <= 4} { set clock pclk[expr {$chain - 1}] }
     if {$chain >= 32 && ($chain - 32) % 8 < 2} { set clock pclk[expr {($chain - 32) / 8}] }
-    set outside [at_mean_arrival $clock]
+    set outside [dict get $outside_of $clock]
     set_input_delay {*}$outside -max 4000 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -max 4000 [get_ports "scan_out\[$chain\]"]

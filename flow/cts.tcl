@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/scan.tcl
 read_settings $::env(SETTINGS)
 
 load_corners
@@ -15,6 +16,11 @@ set_wire_rc -clock -layer M5
 
 # CLOCK TREES
 source flow/$::env(LEVEL)/clocks.tcl
+
+# SCAN REORDER
+set chains 0
+foreach {root count} $::env(SCAN_CHAINS) { incr chains $count }
+scan_reorder $chains scan_in scan_out
 
 # The port delays count from the mean arrival of the tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -164,3 +164,156 @@ proc remove_if_unloaded {net} {
     foreach inst $drivers { odb::dbInst_destroy $inst }
     odb::dbNet_destroy $net
 }
+
+# SCAN REORDER AFTER THE TREE
+# Each chain keeps its flops but is stitched again leaf by leaf: the flops of one leaf buffer of
+# the clock tree follow one another, so only the step from one leaf to the next can meet skew
+# and need hold buffers. Leaves are visited in a serpentine by their flops' centre, and the
+# flops of a leaf by location.
+# The scan input pins that a net reaches directly or through buffers and inverters, which repair
+# may have put on a chain's nets.
+proc scan_inputs {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+                    lappend found $iterm
+                } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+proc chain_flops {block in_name} {
+    set net [[$block findBTerm $in_name] getNet]
+    set flops {}
+    while {1} {
+        set inputs [scan_inputs $net]
+        if {[llength $inputs] == 0} break
+        if {[llength $inputs] > 1} { error "scan: a net of the chain at $in_name reaches [llength $inputs] scan inputs" }
+        set inst [[lindex $inputs 0] getInst]
+        if {[llength $flops] > 100000 || $inst in $flops} { error "scan: the chain at $in_name does not end" }
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    return $flops
+}
+
+# The input pin, on a buffer or the port, that takes the chain's last QN toward the scan output.
+proc chain_output {block out_name} {
+    set term [$block findBTerm $out_name]
+    set net [$term getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { error "scan: $out_name has no driver" }
+        set inst [$driver getInst]
+        if {[is_scan_flop $inst]} { return [list PORT $term] }
+        set input [$inst findITerm A]
+        set source ""
+        foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set source [$iterm getInst] } }
+        if {$source ne "" && [is_scan_flop $source]} { return [list PIN $input] }
+        set net [$input getNet]
+    }
+    error "scan: no path from $out_name back to its chain"
+}
+
+proc serpentine {items stripe} {
+    set stripes [dict create]
+    foreach item $items { dict lappend stripes [expr {int([lindex $item 2] / $stripe)}] $item }
+    set order {}
+    set flip 0
+    foreach key [lsort -integer [dict keys $stripes]] {
+        set row [lsort -real -index 1 [dict get $stripes $key]]
+        if {$flip} { set row [lreverse $row] }
+        lappend order {*}[lmap item $row { lindex $item 0 }]
+        set flip [expr {!$flip}]
+    }
+    return $order
+}
+
+proc scan_reorder {chain_count in_port out_port} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set roots {}
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst]} { dict set roots [$inst getName] [clock_root [[$inst findITerm CLK] getNet]] }
+    }
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set flops [chain_flops $block ${in_port}\[$index\]]
+        if {[llength $flops] < 2} continue
+        set first [lindex $flops 0]
+        set start_net [[$first findITerm SI] getNet]
+        set root [dict get $roots [$first getName]]
+
+        # Leaves, each with the centre of its flops
+        set leaves [dict create]
+        foreach inst $flops { dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst }
+        set groups {}
+        dict for {leaf members} $leaves {
+            set xs 0.0
+            set ys 0.0
+            set items {}
+            foreach inst $members {
+                lassign [$inst getLocation] x y
+                set xs [expr {$xs + $x}]
+                set ys [expr {$ys + $y}]
+                lappend items [list $inst [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+            }
+            set count [llength $members]
+            lappend groups [list [serpentine $items 2.0] [expr {$xs / $count / $micron}] [expr {$ys / $count / $micron}]]
+        }
+        set order {}
+        foreach group [serpentine $groups 20.0] { lappend order {*}$group }
+
+        # End no chain on a synchronizer's first stage.
+        set last [expr {[llength $order] - 1}]
+        while {$last > 0 && [first_stage [lindex $order end] $root $roots]} {
+            set order [linsert [lrange $order 0 end-1] [incr last -1] [lindex $order end]]
+        }
+
+        # Rewire. Buffers that served only the old order are removed.
+        lassign [chain_output $block ${out_port}\[$index\]] kind output
+        set old_nets {}
+        foreach inst $order {
+            set iterm [$inst findITerm SI]
+            lappend old_nets [$iterm getNet]
+            $iterm disconnect
+        }
+        set net $start_net
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [[$inst findITerm QN] getNet]
+        }
+        $output disconnect
+        $output connect $net
+        foreach old [lsort -unique $old_nets] { remove_unloaded_buffers $old }
+        puts "scan: chain $index reordered over [dict size $leaves] clock leaves, [llength $order] flops"
+    }
+}
+
+# A buffer chain left without loads, from its last net back toward the driver.
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL"} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || [llength [$net getBTerms]] || $driver eq ""} return
+        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} return
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}

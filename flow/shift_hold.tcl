@@ -1,16 +1,23 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/scan.tcl
 read_settings $::env(SETTINGS)
 
 # SHIFT MODE
 # In shift one clock reaches every root, so paths between the roots are timed for hold too.
 load_corners
 read_db $::env(BUILD_DIR)/cts_func.odb
+
+# A level with a shift clock distribution of its own joins it here.
+set shift_clock flow/$::env(LEVEL)/shift_clock.tcl
+if {[file exists $shift_clock]} { source $shift_clock }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+if {[file exists $shift_clock]} { match_shift_clock }
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -74,7 +74,29 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]
 
+# CROSSINGS
+# Every path between pclk and core_clk enters a two-flop synchronizer (plan, section Clocks and
+# crossings).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_read.read_gray", "u_cdc.u_write.write_gray", "u_core.u_credit.g_export[*].u_data.gray",
+        "u_core.u_credit.g_export[*].u_hdr.gray", "u_drop_event.link_gray", "u_fc.core_up", "u_fc.fc_ready",
+        "u_fc.link_down", "u_fc.session_ack", "u_framing_event.link_gray"]
+reason = "Gray pointers of the CDC buffer, Gray credit and event counters, and the levels of the rebase handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fc.core_reset_flag", "u_fc.link_reset_flag"]
+reason = "each side's reset state, registered in its own domain, is passed to the other side as a level"
+
 # SCAN
+# The partition's resets arrive synchronized from the top, so it holds no reset synchronizer
+# for scan_mode to force. The port stays so that both levels share one scan interface.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no reset synchronizer in the partition; its resets come synchronized from the top"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,3 +1,14 @@
+# SHIFT INPUTS
+# The root muxes' shift inputs are taken off apb_clk while the functional trees are built,
+# because the tree builder ignores the case analysis on scan_mode and would balance every root
+# against the others through them. The shift clock is joined again, with its matched delays,
+# in shift_clock.tcl. The muxes are not copied, so that each root keeps one shift input.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match *_clock_mux.u_mux [$inst getName]]} continue
+    [$inst findITerm B1] disconnect
+}
+
 # PLANNED OFFSETS
 # The payload macros are clocked ahead of the registers that feed them, so that their hold needs
 # no buffers, and the registers that capture the partitions' outputs ahead of the partitions'
@@ -17,4 +28,6 @@ puts "clocks: [llength $macro_clocks] macro clock pins, [llength $capture_clocks
 set_clock_latency -[expr {$::env(CAPTURE_CLOCK_OFFSET)}] $capture_clocks
 
 # TREES
-clock_tree_synthesis -max_skew 40 -apply_ndr half -latency_as_skew
+clock_tree_synthesis -max_skew 40 -apply_ndr half -latency_as_skew -no_tree_balance -no_gate_clones -max_slew $::env(CLOCK_SLEW)
+unset_clock_latency $macro_clocks
+unset_clock_latency $capture_clocks

@@ -61,13 +61,16 @@ foreach port {2 3} {
 set notch_height [expr {$height - $arm}]
 foreach port {0 1} {
     set names [ordered_ports [list desc${port}_* rd${port}_*]]
-    set y0 [expr {$arm + $port * $notch_height / 2 + 2}]
+    set y0 [expr {$arm + $port * $notch_height / 2 + 8}]
     place_stretch $names $horizontal $notch_x $y0 $notch_x [expr {$arm + ($port + 1) * $notch_height / 2 - 2}] west
 }
 
-# APB, SCAN, CORE CLOCK AND RESETS
-# The west edge of the west arm carries APB and scan; the core clock and reset enter on the west
-# edge of the south arm.
+# CORE CLOCK AND RESET
+# The core clock and its reset come from the crossbar's side at the inner corner of the L, which
+# is the point of the outline nearest to every column, so the top's tree stays short.
+place_stretch [ordered_ports {core_clk core_rst_n}] $horizontal $notch_x [expr {$arm + 2}] $notch_x [expr {$arm + 6}] west
+
+# APB AND SCAN
+# The west edge of the west arm carries APB and scan.
 set names [ordered_ports {apb_clk apb_rst_n apb_* scan_en scan_mode scan_in* scan_out*}]
 place_stretch $names $horizontal 0 [expr {$arm + 2}] 0 [expr {$height - 2}] east
-place_stretch [ordered_ports {core_clk core_rst_n}] $horizontal 0 [expr {$arm / 2 - 5}] 0 [expr {$arm / 2 + 5}] east

@@ -1,8 +1,9 @@
 # FLOORPLAN
 export CORE_WIDTH        = 167.8
-# Sized from the synthesized cells at 57.5%, because port buffers, taps and repair add about
-# 4% of area by the end of placement, which then lands near the 60% target.
-export CORE_UTILIZATION  = 57.5
+# Sized from the synthesized cells at 54%, because port buffers, taps, the clock trees and timing
+# and hold repair add about 11% of area by the end of routing, which then lands near the 60%
+# target.
+export CORE_UTILIZATION  = 54.0
 export CORE_MARGIN       = 1.08
 export PLACE_SITE        = asap7sc7p5t
 export MACRO_ROW_Y       = 10.0
@@ -23,6 +24,7 @@ export WEST_PINS         = scan_*
 # POWER GRID
 export PDN_TOP_LAYER     = M6
 export PDN_STRAP_PITCH   = 5.4
+export PDN_MACRO_STRAP_PITCH = 1.08
 
 # PLACEMENT
 export PLACE_DENSITY     = 0.65

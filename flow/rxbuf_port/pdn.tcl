@@ -17,8 +17,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The register files have their supply on M4, reached from the M5 straps.
+# The register files have their supply on M4. Dense M5 straps over them, five times the core's,
+# keep the drop from the M6 straps to their pins within the partition's share.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_STRAP_PITCH) -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
