@@ -176,7 +176,8 @@ early: place views
 
 # FLOORPLAN AND SCAN CHECKS
 # The routed layout is held to the targets, utilization included. The check must also fail on
-# the settings in tests/cases, which break three targets.
+# the settings in tests/cases, which break three targets, and on a copy of the placed partition
+# with two chains joined into one over the length limit.
 check: all
 	@$(call layout_env,rxbuf_port) python3 checks/floorplan.py rxbuf_port --def $(BUILD)/rxbuf_port/final.def
 	@$(call layout_env,rxbuf) python3 checks/floorplan.py rxbuf --def $(BUILD)/rxbuf/final.def
@@ -184,6 +185,12 @@ check: all
 		--settings flow/rxbuf_port/config.mk --settings tests/cases/rxbuf_port.bad.mk > $(BUILD)/rxbuf_port/bad_settings.log; then \
 		echo "the floorplan check passed bad settings"; exit 1; \
 	else echo "the floorplan check rejects tests/cases/rxbuf_port.bad.mk:"; grep FAIL $(BUILD)/rxbuf_port/bad_settings.log; fi
+	@python3 tests/cases/scan_join.py $(BUILD)/rxbuf_port/placed.def $(BUILD)/rxbuf_port/joined.def
+	@$(call layout_env,rxbuf_port) python3 checks/floorplan.py rxbuf_port \
+		--def $(BUILD)/rxbuf_port/joined.def > $(BUILD)/rxbuf_port/joined_chains.log || true
+	@grep -q '^FAIL chains: the longest' $(BUILD)/rxbuf_port/joined_chains.log || \
+		{ echo "the floorplan check passed a chain over the length limit"; exit 1; }
+	@echo "the floorplan check rejects two joined chains:"; grep FAIL $(BUILD)/rxbuf_port/joined_chains.log
 
 # PICTURES
 OPENROAD ?= openroad

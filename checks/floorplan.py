@@ -6,6 +6,7 @@ import re
 import sys
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+CHAIN_LIMIT = 1000
 FLOP = re.compile(r"^SDF[HL]x\d")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
@@ -296,7 +297,8 @@ def check_pairs(report, design, masters, master, channel, pair_of):
                  % (len(macros), master, len(groups), channel, ("; " + faults[0]) if faults else ""))
 
 
-def source(netlist, net):
+# The first driver behind buffers and inverters: an instance pin, or ("PIN", port).
+def trace_back(netlist, net):
     for _ in range(64):
         if net is None:
             return None
@@ -305,13 +307,21 @@ def source(netlist, net):
             ports = netlist.ports_by_net.get(net, [])
             return ("PIN", ports[0]) if ports else None
         inst, pin = driver
-        master = netlist.design["components"][inst]["master"]
-        if FLOP.match(master):
+        if not BUFFER.match(netlist.design["components"][inst]["master"]):
             return driver
-        if not BUFFER.match(master):
-            return None
         net = netlist.net_of.get((inst, "A"))
     return None
+
+
+def source(netlist, net):
+    found = trace_back(netlist, net)
+    if found and found[0] != "PIN" and not FLOP.match(netlist.design["components"][found[0]]["master"]):
+        return None
+    return found
+
+
+def scan_width(design, port):
+    return len([name for name in design["pins"] if re.match(r"%s\[\d+\]$" % port, name)])
 
 
 def check_chains(report, settings, design, netlist, scan_in, scan_out, first_chain):
@@ -342,11 +352,50 @@ def check_chains(report, settings, design, netlist, scan_in, scan_out, first_cha
                 faults.append("chain %d shares flops with another chain" % index)
             seen.update(chain)
             index += 1
-    loose = [inst for inst in flops if inst not in seen]
-    if lengths and max(lengths) > 1000:
-        report.note("chains: the longest holds %d flops, over the 1,000 planned for the shift test" % max(lengths))
+    loose = sorted(inst for inst in flops if inst not in seen)
     report.check(not faults and not loose, "chains: %d chains, %d of %d scan flops stitched%s"
                  % (index - first_chain, len(seen), len(flops), ("; " + faults[0]) if faults else (("; loose " + loose[0]) if loose else "")))
+
+    # Chain length, as planned by the settings and as stitched
+    on_root = {}
+    for inst in flops:
+        root = netlist.root(inst)
+        on_root[root] = on_root.get(root, 0) + 1
+    planned = {root: -(-on_root.get(root, 0) // count) for root, count in wanted if count > 0}
+    over = sorted(root for root, length in planned.items() if length > CHAIN_LIMIT)
+    report.check(not over, "chains: at most %s flops a chain as planned (%s)%s"
+                 % (format(max(planned.values(), default=0), ","),
+                    ", ".join("%s %d" % (root, length) for root, length in planned.items()),
+                    ("; over %s on %s" % (format(CHAIN_LIMIT, ","), over[0])) if over else ""))
+    longest = max(lengths, default=0)
+    report.check(lengths and longest <= CHAIN_LIMIT, "chains: the longest holds %s flops, at most %s"
+                 % (format(longest, ","), format(CHAIN_LIMIT, ",")))
+    return index
+
+
+# Chains of the hardened blocks, each wired straight to its own pair of the level's scan ports
+def check_block_chains(report, design, netlist, block_master, first_chain):
+    plan = read_settings("flow/%s/config.mk" % block_master)["SCAN_CHAINS"].split()
+    per_block = sum(int(count) for count in plan[1::2])
+    blocks = sorted((int(re.search(r"(\d+)$", name).group(1)), name)
+                    for name, comp in design["components"].items() if comp["master"] == block_master)
+    faults = []
+    for number, name in blocks:
+        width = len([1 for inst, pin in netlist.net_of if inst == name and pin.startswith("scan_out[")])
+        if width != per_block:
+            faults.append("%s has %d scan outputs, its plan %d chains" % (name, width, per_block))
+        for chain in range(per_block):
+            port = first_chain + per_block * number + chain
+            found = trace_back(netlist, netlist.net_of.get((name, "scan_in[%d]" % chain)))
+            if found != ("PIN", "scan_in[%d]" % port):
+                faults.append("%s scan_in[%d] is not driven from scan_in[%d]" % (name, chain, port))
+            found = trace_back(netlist, netlist.port_net.get("scan_out[%d]" % port))
+            if found != (name, "scan_out[%d]" % chain):
+                faults.append("scan_out[%d] is not driven from %s scan_out[%d]" % (port, name, chain))
+    report.check(blocks and not faults, "chains: %d blocks of %d chains on scan ports %d to %d%s"
+                 % (len(blocks), per_block, first_chain, first_chain + per_block * len(blocks) - 1,
+                    ("; " + faults[0]) if faults else ""))
+    return per_block * len(blocks)
 
 
 def is_first_stage(inst, netlist):
@@ -379,7 +428,10 @@ def check_partition(report, settings, design, masters, netlist):
     check_pairs(report, design, masters, "fakeregfile_64x64", channel, lambda name: (position[name] // 2, position[name] % 2))
     rows = {comp["place"][1] for comp in design["components"].values() if comp["master"] == "fakeregfile_64x64"}
     report.check(len(rows) == 1, "macro orientation: the CDC macros stand in %d row(s)" % len(rows))
-    check_chains(report, settings, design, netlist, "scan_in", "scan_out", 0)
+    chains = check_chains(report, settings, design, netlist, "scan_in", "scan_out", 0)
+    width = scan_width(design, "scan_out")
+    report.check(width == chains and scan_width(design, "scan_in") == chains,
+                 "chains: %d scan port pairs for %d planned chains" % (width, chains))
 
 
 def check_top(report, settings, design, masters, netlist):
@@ -428,7 +480,11 @@ def check_top(report, settings, design, masters, netlist):
                  "keep-outs: channels between neighbouring partitions and banks %.2f to %.2f um, at most 12" % (min(gaps), max(gaps)))
     macros = len([comp for comp in design["components"].values() if masters[comp["master"]]["class"] == "BLOCK"])
     report.check(macros == 36, "macros: %d placed (32 banks and 4 partitions; 36 CDC macros inside them)" % macros)
-    check_chains(report, settings, design, netlist, "scan_in", "scan_out", 0)
+    chains = check_chains(report, settings, design, netlist, "scan_in", "scan_out", 0)
+    chains += check_block_chains(report, design, netlist, settings["PORT_BLOCK"], chains)
+    width = scan_width(design, "scan_out")
+    report.check(width == chains and scan_width(design, "scan_in") == chains,
+                 "chains: %d scan port pairs for %d chains of the top and its partitions" % (width, chains))
 
 
 def main():

@@ -134,10 +134,41 @@ Scan
      - 0
      - ``apb_clk``
 
-``scan_in`` and ``scan_out`` are 64 bits wide. Bits [31:0] are the top's own
-chains (chain 0 on the ``apb_clk`` root, 1 to 31 on ``core_clk``), and bits
-[32+8N+7:32+8N] are the chains of port N's partition (0 and 1 on ``pclkN``, 2
-to 7 on ``core_clk``). Every chain stays within one root and one level. The
+``scan_in`` and ``scan_out`` are 112 bits wide, one bit a chain. Bits [31:0]
+are the top's own chains and bits [32+20N+19:32+20N] are the chains of port
+N's partition, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - Bits
+     - Level
+     - Root
+     - Chains
+   * - [0]
+     - top
+     - ``apb_clk``
+     - 1
+   * - [4:1]
+     - top
+     - ``pclk0`` to ``pclk3``
+     - 4
+   * - [31:5]
+     - top
+     - ``core_clk``
+     - 27
+   * - [32+20N+1:32+20N]
+     - partition N
+     - ``pclkN``
+     - 2
+   * - [32+20N+19:32+20N+2]
+     - partition N
+     - ``core_clk``
+     - 18
+
+Every chain stays within one root and one level, and no chain ends on the
+first stage of a synchronizer. The longest chain holds 964 flops. The
 reset synchronizer flops are not scanned, and ``scan_mode`` holds their
 outputs inactive. Every scan port is timed with a 4 ns budget on the shift
 clock.

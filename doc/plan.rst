@@ -110,7 +110,10 @@ clock reaches the ``pclkN`` and ``apb_clk`` muxes through branches whose delay
 matches the insertion of the core tree, and each register sees it within the
 skew budget. Scan flops keep their hold arc on D, which is why paths that
 are crossings in ``func`` are timed for hold in ``shift``. Scan chains never
-cross a root or a level. Full scan and clock gating are used throughout, and ``scan_en``
+cross a root or a level, never end on the first stage of a synchronizer, and
+hold at most 1,000 flops each, so one load takes at most 10 us of shift. The
+partition has 20 chains (2 on ``pclk`` and 18 on ``core_clk``) and the top 32
+of its own. Full scan and clock gating are used throughout, and ``scan_en``
 drives the test enable of each clock gate.
 
 Resets
@@ -661,7 +664,7 @@ Pins
      -
    * - West edge, west arm
      - ``apb_``, ``apb_clk``, ``apb_rst_n``, ``scan_``
-     - 214
+     - 310
      - 330 um
    * - Partition south edge
      - ``rx_``, ``fc_``, ``pclk``, ``pclk_rst_n``
@@ -669,9 +672,13 @@ Pins
      - 175 um, in the top's bit order
    * - Partition north edge
      - ``blk_``, ``desc_``, ``alloc_``, ``abort_``, ``rel_``, ``cfg_``,
-       ``stat_``, ``core_clk``, ``core_rst_n``, ``scan_``
-     - 1,410
+       ``stat_``, ``core_clk``, ``core_rst_n``
+     - 1,392
      - 175 um, about 0.25 um each on M3 and M5
+   * - Partition west edge
+     - ``scan_``
+     - 42
+     - 140 um
 
 The pins of a port are in that port's bit order, and the partition pins line
 up with the top pins of their quarter.

@@ -22,9 +22,9 @@ module rxbuf
   input  logic                 scan_en,
   input  logic                 scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]          scan_in,        // [31:0] stitched in the layout flow
+  input  logic [111:0]         scan_in,        // [31:0] stitched in the layout flow
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [63:0]          scan_out,
+  output logic [111:0]         scan_out,
 
   // PORT 0
   input  logic                 rx0_valid,
@@ -349,8 +349,8 @@ module rxbuf
     .core_rst_n     (core_reset_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[39:32]),
-    .scan_out       (scan_out[39:32]),
+    .scan_in        (scan_in[51:32]),
+    .scan_out       (scan_out[51:32]),
     .rx_valid       (rx0_valid),
     .rx_data        (rx0_data),
     .rx_sop         (rx0_sop),
@@ -531,8 +531,8 @@ module rxbuf
     .core_rst_n     (core_reset_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[47:40]),
-    .scan_out       (scan_out[47:40]),
+    .scan_in        (scan_in[71:52]),
+    .scan_out       (scan_out[71:52]),
     .rx_valid       (rx1_valid),
     .rx_data        (rx1_data),
     .rx_sop         (rx1_sop),
@@ -713,8 +713,8 @@ module rxbuf
     .core_rst_n     (core_reset_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[55:48]),
-    .scan_out       (scan_out[55:48]),
+    .scan_in        (scan_in[91:72]),
+    .scan_out       (scan_out[91:72]),
     .rx_valid       (rx2_valid),
     .rx_data        (rx2_data),
     .rx_sop         (rx2_sop),
@@ -895,8 +895,8 @@ module rxbuf
     .core_rst_n     (core_reset_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[63:56]),
-    .scan_out       (scan_out[63:56]),
+    .scan_in        (scan_in[111:92]),
+    .scan_out       (scan_out[111:92]),
     .rx_valid       (rx3_valid),
     .rx_data        (rx3_data),
     .rx_sop         (rx3_sop),

@@ -1,4 +1,5 @@
-# Three targets broken on purpose: utilization, one core chain short, routing above M6.
+# Three targets broken on purpose: utilization, one core chain short (so the others plan over
+# 1,000 flops), routing above M6.
 export CORE_UTILIZATION  = 70
-export SCAN_CHAINS       = pclk 2 core_clk 5
+export SCAN_CHAINS       = pclk 2 core_clk 17
 export MAX_ROUTING_LAYER = M7
