@@ -107,7 +107,9 @@ module rxbuf_tb_link
     end
 
     // COUNTER STEPS
-    if (!counters_unknown()) begin
+    // Outputs are judged only once both resets have been released, because fc_ready
+    // and the credit registers hold their power-up values until the reset reaches them.
+    if (was_running && !counters_unknown()) begin
       if (counters_known) begin
         check_step("ph", header_last[CLASS_P], header_now[CLASS_P], 256);
         check_step("nph", header_last[CLASS_NP], header_now[CLASS_NP], 256);
@@ -153,7 +155,7 @@ module rxbuf_tb_link
     ending.delete();
 
     // PARTNER VIEW, 40 NS LATE
-    view_line.push_back({fc_ready === 1'b1, fc_ph, fc_pd, fc_nph, fc_npd, fc_cplh, fc_cpld});
+    view_line.push_back({was_running && fc_ready === 1'b1, fc_ph, fc_pd, fc_nph, fc_npd, fc_cplh, fc_cpld});
     view = '0;
     if (view_line.size() > UPDATE_DELAY) begin
       view = view_line.pop_front();
