@@ -208,7 +208,9 @@ proc chain_flops {block in_name} {
     return $flops
 }
 
-# The input pin, on a buffer or the port, that takes the chain's last QN toward the scan output.
+# The scan output's driver, and the flop whose QN the path from it starts at. Repair may share
+# the cells of that path with functional loads of the flop, so the path is never rewired, only
+# replaced (see replace_chain_output).
 proc chain_output {block out_name} {
     set term [$block findBTerm $out_name]
     set net [$term getNet]
@@ -217,14 +219,41 @@ proc chain_output {block out_name} {
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq ""} { error "scan: $out_name has no driver" }
         set inst [$driver getInst]
-        if {[is_scan_flop $inst]} { return [list PORT $term] }
-        set input [$inst findITerm A]
-        set source ""
-        foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set source [$iterm getInst] } }
-        if {$source ne "" && [is_scan_flop $source]} { return [list PIN $input] }
-        set net [$input getNet]
+        if {[is_scan_flop $inst]} { return $driver }
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            error "scan: $out_name is driven through [$inst getName], which is no buffer or inverter"
+        }
+        set net [[$inst findITerm A] getNet]
     }
     error "scan: no path from $out_name back to its chain"
+}
+
+# The port gets a buffer of its own from the new last QN. The old driver is taken off the port
+# and removed with whatever of its path no other load uses.
+proc replace_chain_output {block out_name net} {
+    set term [$block findBTerm $out_name]
+    set port_net [$term getNet]
+    set driver ""
+    foreach iterm [$port_net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} $out_name _] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_buffer_$label]
+    if {[is_scan_flop [$driver getInst]]} {
+        # The port hangs on the old flop's QN net itself, which keeps its functional loads.
+        $term disconnect
+        set port_net [odb::dbNet_create $block scan_out_net_$label]
+        $term connect $port_net
+    } else {
+        set old [$driver getInst]
+        $driver disconnect
+        set upstream [[$old findITerm A] getNet]
+        odb::dbInst_destroy $old
+        remove_unloaded_buffers $upstream
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$term getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
 }
 
 proc serpentine {items stripe} {
@@ -282,7 +311,7 @@ proc scan_reorder {chain_count in_port out_port} {
         }
 
         # Rewire. Buffers that served only the old order are removed.
-        lassign [chain_output $block ${out_port}\[$index\]] kind output
+        chain_output $block ${out_port}\[$index\]
         set old_nets {}
         foreach inst $order {
             set iterm [$inst findITerm SI]
@@ -294,8 +323,7 @@ proc scan_reorder {chain_count in_port out_port} {
             [$inst findITerm SI] connect $net
             set net [[$inst findITerm QN] getNet]
         }
-        $output disconnect
-        $output connect $net
+        replace_chain_output $block ${out_port}\[$index\] $net
         foreach old [lsort -unique $old_nets] { remove_unloaded_buffers $old }
         puts "scan: chain $index reordered over [dict size $leaves] clock leaves, [llength $order] flops"
     }
