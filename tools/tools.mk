@@ -10,7 +10,10 @@ THREADS ?= 4
 # RECIPES
 # Synthesis reads its settings from the environment that the calling rule exports.
 RUN_SYNTH  = $(SYNTH) tools/synth.tcl
-RUN_LAYOUT = $(PNR) -threads $(THREADS) -no_splash -exit
+# The layout scripts source LAYOUT_PROCS for the commands and options that are the layout tool's
+# own.
+LAYOUT_PROCS := tools/layout.tcl
+RUN_LAYOUT = env LAYOUT_PROCS=$(LAYOUT_PROCS) $(PNR) -threads $(THREADS) -no_splash -exit
 
 SYNTH_VERSION  = $(shell $(SYNTH) --version)
 LAYOUT_VERSION = $(shell $(PNR) -version)
