@@ -1,3 +1,6 @@
+# TOOL PROCEDURES
+if {[info exists ::env(LAYOUT_PROCS)]} { source $::env(LAYOUT_PROCS) }
+
 # SETTINGS
 # The level's settings files hold KEY = value lines, which take over any variable of that name.
 proc read_settings {files} {

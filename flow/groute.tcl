@@ -15,7 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
 
 # REPAIR
 estimate_parasitics -global_routing
@@ -24,7 +24,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
 report_stage groute

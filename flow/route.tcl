@@ -19,16 +19,15 @@ detailed_route -output_drc $reports/route_drc.rpt \
 
 # ROUTED REPAIR
 # Timing is repaired on extracted wires, and each round is routed again.
-repair_routed_timing -extract_args "-ext_model_file $rules" \
-    -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
+repair_routed $rules $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 check_placement
-check_wiring
+check_routed_wiring
 save_stage final
 
 # FINAL TIMING
-extract_parasitics -ext_model_file $rules
+extract_routed $rules
 write_spef $::env(BUILD_DIR)/final.spef
 report_stage final

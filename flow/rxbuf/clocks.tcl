@@ -28,6 +28,11 @@ puts "clocks: [llength $macro_clocks] macro clock pins, [llength $capture_clocks
 set_clock_latency -[expr {$::env(CAPTURE_CLOCK_OFFSET)}] $capture_clocks
 
 # TREES
-clock_tree_synthesis -max_skew 40 -apply_ndr half -latency_as_skew -no_tree_balance -no_gate_clones -max_slew $::env(CLOCK_SLEW)
+# The tree is built of SLVT buffers. With the library's own choice it went 20 levels deep and
+# reached the top's registers at up to 772 ps after placement; these took it to 646 ps.
+set clock_buffers [lmap size {4f 6f 8 12f 16f 24} { format BUFx%s_ASAP7_75t_SL $size }]
+build_offset_clock_trees -max_skew 40 -apply_ndr half \
+    -max_slew $::env(CLOCK_SLEW) -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
 unset_clock_latency $macro_clocks
 unset_clock_latency $capture_clocks
+

@@ -41,6 +41,12 @@ proc root_registers {mux} {
 }
 
 proc match_shift_clock {} {
+    # The shift net runs from the apb_clk pin to all six muxes, up to 1,060 um. Unrepeated, its
+    # far muxes see so slow a slew that one delay cell there adds hundreds of ps. Repeaters every
+    # SHIFT_REPEATER_WIRE um go in first and are legalized before any arrival is measured.
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $::env(SHIFT_REPEATER_WIRE)
+    detailed_placement
     estimate_parasitics -placement
 
     set core_registers [root_registers u_core_clock_mux.u_mux]
@@ -51,28 +57,42 @@ proc match_shift_clock {} {
     }
     lappend roots u_apb_clock_mux.u_mux $apb_registers $core_registers
 
-    # The core root is delayed first where a partition's pclk pin would otherwise see the shift
-    # clock after its core_clk pin, since only the pclk branches are matched to the core root.
-    set late 0.0
-    foreach {mux sinks targets} [lrange $roots 0 11] {
-        set late [expr {max($late, [mean_arrival $sinks] - [mean_arrival $targets])}]
+    # The core root is delayed first, until every partition's pclk pin sees the shift clock at
+    # least a step before its core_clk pin, since only the pclk branches are matched to it.
+    set count 0
+    while {1} {
+        set lead [expr {-1e9}]
+        foreach port {0 1 2 3} {
+            set lead [expr {max($lead, [late_arrival [get_pins u_port$port/pclk]] - [late_arrival [get_pins u_port$port/core_clk]])}]
+        }
+        if {$lead <= -$::env(SHIFT_DELAY_STEP) / 2.0} break
+        insert_buffer -buffer_cell $::env(SHIFT_DELAY_CELL) -load_pins [get_pins u_core_clock_mux.u_mux/B1] \
+            -buffer_name shift_delay -net_name shift_delay -location [mux_location u_core_clock_mux.u_mux]
+        estimate_parasitics -placement
+        if {[incr count] > 64} { error "shift clock: the core root still trails a pclk pin by $lead ps after 64 delay cells" }
     }
-    delay_shift_input u_core_clock_mux.u_mux [expr {$late + $::env(SHIFT_DELAY_STEP)}] \
-        [list [get_pins u_port0/core_clk]] [list [get_pins u_port0/pclk]]
+    puts [format "shift clock: u_core_clock_mux.u_mux gets %d delay cells, the latest pclk pin %.1f ps after its core_clk pin" $count $lead]
     foreach {mux sinks targets} $roots {
         delay_shift_input $mux 0.0 $sinks $targets
     }
 }
 
+# The delay cells stand beside the mux, which the placer legalizes later.
+proc mux_location {mux} {
+    set inst [[ord::get_db_block] findInst $mux]
+    lmap coordinate [$inst getLocation] { ord::dbu_to_microns $coordinate }
+}
+
 # Delay cells go in front of a root mux's shift input until the sinks' mean arrival is within half
 # a cell of the targets' plus the given lead.
 proc delay_shift_input {mux lead sinks targets} {
+    set place [mux_location $mux]
     set count 0
     while {1} {
         set gap [expr {[mean_arrival $targets] + $lead - [mean_arrival $sinks]}]
         if {$gap <= $::env(SHIFT_DELAY_STEP) / 2.0} break
         insert_buffer -buffer_cell $::env(SHIFT_DELAY_CELL) -load_pins [get_pins $mux/B1] \
-            -buffer_name shift_delay -net_name shift_delay
+            -buffer_name shift_delay -net_name shift_delay -location $place
         estimate_parasitics -placement
         if {[incr count] > 64} { error "shift clock: $mux still $gap ps short after 64 delay cells" }
     }
