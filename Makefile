@@ -6,7 +6,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts groute route gds views early check pictures ci signoff clean FORCE
+.PHONY: all synth floorplan place cts groute route gds views early check power-sources-check pictures ci signoff clean FORCE
 
 # KIT
 FLOW_HOME    ?= /opt/orfs/flow
@@ -30,7 +30,7 @@ FF_LIBS := $(call corner_libs,FF)
 
 # DESIGN
 RTL_FILES ?= rtl/rxbuf_pkg.sv $(filter-out rtl/rxbuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON := flow/common.tcl flow/scan.tcl
+FLOW_COMMON := flow/common.tcl flow/scan.tcl $(LAYOUT_PROCS)
 
 # LEVELS
 # The top takes the partition as a hardened block, by its placed LEF and timing view.
@@ -113,7 +113,8 @@ $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/place.stamp
 
 # CLOCK TREE
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/placed.def constraints/$(1).func.sdc flow/cts.tcl \
-		flow/$(1)/config.mk flow/$(1)/route.mk flow/$(1)/clocks.tcl flow/shift_hold.tcl flow/corners.tcl \
+		flow/$(1)/config.mk flow/$(1)/route.mk flow/$(1)/clocks.tcl $(wildcard flow/$(1)/shift_clock.tcl) \
+		flow/shift_hold.tcl flow/corners.tcl \
 		constraints/$(1).shift.sdc $(FLOW_COMMON) $($(1)_FAST_MACRO_LIBS) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TECH_LEF) $(SC_LEFS) $(SS_LIBS) $(FF_LIBS) $(LAYOUT_VERSION))
 
@@ -191,6 +192,18 @@ check: all
 	@grep -q '^FAIL chains: the longest' $(BUILD)/rxbuf_port/joined_chains.log || \
 		{ echo "the floorplan check passed a chain over the length limit"; exit 1; }
 	@echo "the floorplan check rejects two joined chains:"; grep FAIL $(BUILD)/rxbuf_port/joined_chains.log
+	@$(MAKE) --no-print-directory power-sources-check
+
+# BUMP PLAN
+# signoff/rxbuf.power.toml is the committed copy of the power sources that the top's grid script
+# writes; the check fails when the two differ.
+signoff/rxbuf.power.toml: $(BUILD)/rxbuf/floorplan.def
+	cp $(BUILD)/rxbuf/power_sources.toml $@
+
+power-sources-check: $(BUILD)/rxbuf/floorplan.def
+	@cmp $(BUILD)/rxbuf/power_sources.toml signoff/rxbuf.power.toml || \
+		{ echo "signoff/rxbuf.power.toml differs from the built grid's bumps: make signoff/rxbuf.power.toml"; exit 1; }
+	@echo "the committed bump plan matches the grid"
 
 # PICTURES
 OPENROAD ?= openroad

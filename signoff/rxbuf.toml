@@ -1,4 +1,4 @@
-include = "signoff/rxbuf.limits.toml"
+include = ["signoff/rxbuf.limits.toml", "signoff/rxbuf.power.toml"]
 design = "design.json"
 patience = 4
 
