@@ -59,12 +59,13 @@ own-checks:
 
 # BAD INPUTS
 # Each check must fail on its case in tests/cases, or the check is broken. A case passes here
-# only when the check exits non-zero and names the figure it was built to break.
+# only when the check exits non-zero and names the figure it was built to break. The cases are
+# judged without the pending list.
 CASES_DIR := $(CHECKS_DIR)/cases
 
 define expect_failure
 	@echo "$(1): expecting $(2) to fail"
-	@$(3) > $(CASES_DIR)/$(1).log 2>&1; status=$$?; grep -E '^(rxbuf|NOTE)' $(CASES_DIR)/$(1).log; \
+	@env PENDING=/dev/null $(3) > $(CASES_DIR)/$(1).log 2>&1; status=$$?; grep -E '^(rxbuf|NOTE)' $(CASES_DIR)/$(1).log; \
 		if [ $$status -eq 0 ]; then echo "$(1): the check passed a bad input"; exit 1; fi; \
 		grep -Eq '$(2)' $(CASES_DIR)/$(1).log || { echo "$(1): the check failed, but not on $(2)"; exit 1; }
 	@echo "$(1): failed as expected"
