@@ -239,7 +239,7 @@ ci: all
 # checks of the targets that sign-off does not measure follow.
 signoff: all
 	status=0; for level in $(LEVELS); do \
-		signoff run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+		signoff run -j $(THREADS) signoff/$$level.toml --record --out $(BUILD)/signoff/$$level || status=1; \
 	done; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
