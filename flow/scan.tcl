@@ -183,7 +183,7 @@ proc scan_inputs {net} {
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
                     lappend found $iterm
-                } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                     lappend next [[$inst findITerm Y] getNet]
                 }
             }
@@ -220,7 +220,7 @@ proc chain_output {block out_name} {
         if {$driver eq ""} { error "scan: $out_name has no driver" }
         set inst [$driver getInst]
         if {[is_scan_flop $inst]} { return $driver }
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             error "scan: $out_name is driven through [$inst getName], which is no buffer or inverter"
         }
         set net [[$inst findITerm A] getNet]
@@ -338,7 +338,7 @@ proc remove_unloaded_buffers {net} {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
         }
         if {$loads || [llength [$net getBTerms]] || $driver eq ""} return
-        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} return
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} return
         set upstream [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
