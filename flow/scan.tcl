@@ -214,7 +214,7 @@ proc chain_flops {block in_name} {
 proc chain_output {block out_name} {
     set term [$block findBTerm $out_name]
     set net [$term getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 256} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq ""} { error "scan: $out_name has no driver" }

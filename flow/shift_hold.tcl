@@ -20,7 +20,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[file exists $shift_clock]} { match_shift_clock }
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Shift hold is not repaired again after routing, so a level can ask for more margin here.
+set margin [expr {[info exists ::env(SHIFT_HOLD_MARGIN)] ? $::env(SHIFT_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
+repair_timing -hold -hold_margin $margin
 detailed_placement
 check_placement
 note_hold_scenes "shift: slow fast"
