@@ -20,9 +20,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[file exists $shift_clock]} { match_shift_clock }
 
 estimate_parasitics -placement
-# Shift hold is not repaired again after routing, so a level can ask for more margin here.
-set margin [expr {[info exists ::env(SHIFT_HOLD_MARGIN)] ? $::env(SHIFT_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
-repair_timing -hold -hold_margin $margin
+# CROSSINGS IN SHIFT
+# Shift hold is not repaired again after routing, and where one clock reaches two trees of a
+# level their routed skew can differ from the estimate. A level can give its synchronizers'
+# first stages that much more hold uncertainty here.
+if {[info exists ::env(SHIFT_CROSSING_MARGIN)]} {
+    set firsts [get_pins -of_objects [get_cells *.meta*] -filter "is_clock"]
+    set_clock_uncertainty -hold [expr {10 + $::env(SHIFT_CROSSING_MARGIN)}] $firsts
+    puts "shift hold: [llength $firsts] synchronizer first stages get $::env(SHIFT_CROSSING_MARGIN) ps more"
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 note_hold_scenes "shift: slow fast"

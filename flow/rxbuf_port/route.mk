@@ -3,7 +3,7 @@ export SETUP_MARGIN      = 10
 export HOLD_MARGIN       = 5
 # The routed core and link trees differed by up to 34 ps from their estimate in shift, where
 # one clock reaches both (fc_ready to its synchronizer missed hold by 28 ps at FF).
-export SHIFT_HOLD_MARGIN = 40
+export SHIFT_CROSSING_MARGIN = 40
 
 # ROUTING
 export MIN_CLOCK_LAYER     = M4
