@@ -14,7 +14,10 @@ set reports $::env(BUILD_DIR)/reports
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt \
+# A level whose routing does not converge yet bounds its iterations (ROUTE_END_ITER), so that
+# the stage ends with its faults reported rather than running for hours.
+set iterations [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $iterations \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # ROUTED REPAIR

@@ -9,6 +9,9 @@ export CLOCK_SLEW          = 55
 export MIN_CLOCK_LAYER     = M4
 export ROUTING_ADJUSTMENT  = 0.10
 export ROUTED_SETUP_MARGIN = 0
+# The top's routing stalled near 25,000 violations after 30 minutes and then restarted on more
+# tracks, so its detailed routing is cut at four iterations a start.
+export ROUTE_END_ITER      = 4
 export ROUTED_HOLD_MARGIN  = 2
 export FILL_CELLS          = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
 
