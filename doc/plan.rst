@@ -589,11 +589,12 @@ Floorplan
 ---------
 
 The outline is an L of 700 x 659.88 um. The crossbar arbiter's notch lies east
-of x = 350.03 um and north of y = 380.16 um. The plan's first floorplan had
-the notch at y = 330 um, but the partition grew to 140.94 um once it held the
-descriptor queues at 60% utilization, and the south arm grew with it. Each
-port is one column 175 um wide on the south arm, port 0 on the west. From
-south to north a column holds (as placed in run 007):
+of x = 350.03 um and north of y = 388.80 um. The plan's first floorplan had
+the notch at y = 330 um. The partition grew to 149.58 um once it held the
+descriptor queues at 60% utilization and twenty scan chains of about 1,000
+flops, and the south arm grew with it. Each port is one column 175 um wide on
+the south arm, port 0 on the west. From south to north a column holds (as
+placed in run 010):
 
 .. list-table::
    :header-rows: 1
@@ -606,21 +607,39 @@ south to north a column holds (as placed in run 007):
      - 8.6
      - port buffers of all top ports, the ``pclkN`` clock mux and the
        shift clock feed
-   * - 8.6 to 149.6
-     - 140.9
+   * - 8.6 to 158.2
+     - 149.6
      - the partition, 169.94 um wide
-   * - 149.6 to 159.8
+   * - 158.2 to 168.5
      - 10.3
      - channel
-   * - 159.8 to 338.9
+   * - 168.5 to 347.5
      - 179.0
      - four banks as two rows of two facing pairs, 11 um apart. In each pair
        the left macro (33.25 x 84 um) is mirrored, and both pin edges face a
        12 um channel with the bank's write register, address and read mux.
        A row is 2 x 78.5 + 12 = 169 um wide.
-   * - 338.9 to 380.2
+   * - 347.5 to 388.8
      - 41.3
      - bitmap, allocator, descriptor output stage and output registers
+
+Outlines
+~~~~~~~~
+
+The partition's core is 167.78 x 147.42 um (24,734 um2) inside a die of
+169.94 x 149.58 um. Its width is set by the nine crossing macros and their
+12 um pin channels in one row, and its height by the 60% target: the
+synthesized cells and macros (13,355 um2) are placed at 54% of the core,
+because port buffers, taps, the clock trees and repair add about 11% by the
+end of routing. Routed (run 010), the cells, taps and macros cover
+14,425 um2, 58.3% of the core. Exactly 60% of that area is a core of
+24,042 um2, 167.78 x 143.30 um at the same width (169.94 x 145.46 um with its
+margins). We keep the 147.42 um core, which lies inside the 58% to 62% band
+of the floorplan check and leaves room for the hold repair of later runs.
+
+The top's outline is the L above: 700 x 659.88 um less the notch of
+349.97 x 271.08 um, 367,046 um2. Its size is set by the 32 payload macros and
+four partitions on the south arm, not by utilization.
 
 Channels between partitions, macros and rows are at most 12 um. Ports 2 and 3
 lie under the notch, and their descriptor and read pins sit on its south edge
