@@ -36,3 +36,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
+
+# APB
+# The registers are 12 bits wide at most and word aligned, so the byte address bits and the
+# upper write data are not read, and read data bits that no register or the ID value sets are
+# tied low.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word-aligned APB registers of at most 12 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[12]", "apb_prdata[13]", "apb_prdata[15]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "read data bits that no register and no bit of the ID value 0x52584246 sets"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the registers answer in the access cycle, with no wait state, so pready is tied high"
