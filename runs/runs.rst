@@ -4,7 +4,9 @@ Runs
 Placed timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV on cells and nets, 10% on
 the typical-only macros, 30 ps setup and 10 ps hold uncertainty, scan flops and clock gates in,
 and ideal clocks before the tree. Slacks are in ps, areas in um2 (cells and macros). Overflow and
-DRC count come with routing.
+DRC count come with routing. From run 009 on, routed slacks are those of the whole sign-off run
+(partition) or of the layout's own extraction (top), with propagated clocks, and the overflow
+is in tracks at the end of global routing.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +110,39 @@ DRC count come with routing.
      - not routed
      - not routed
      - 10,819 / 11,960 / 13,593
+   * - 009
+     - rxbuf_port
+     - routed, sign-off run
+     - 39.0
+     - 0
+     - -28.1
+     - 0
+     - 0
+     - 14,486
+   * - 010
+     - rxbuf_port
+     - routed, sign-off run
+     - 35.0
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 14,321
+   * - 011
+     - rxbuf
+     - routed, first flow
+     - not extracted
+     - not extracted
+     - not extracted
+     - 24,660
+     - 35,894
+     - 216,768
+   * - 011
+     - rxbuf
+     - routed, flow of run 010
+     - -112.6
+     - -29,521.0
+     - -101.6
+     - 19,146
+     - 47,579
+     - 215,530
