@@ -42,7 +42,7 @@ The whole sign-off run of ``rxbuf_port`` (both modes, every corner, ``-j 4``) th
      - no row in runs/signoff.csv
      - the run was not recorded
    * - mutants
-     - 25 of 30 (open, listed in tb/pending)
+     - 25 of 30 (open, then listed in the bench's pending list)
      -
 
 Main figures of the run: 58,786 synthesized cells, setup slack +39.0 ps, hold slack -28.1 ps,

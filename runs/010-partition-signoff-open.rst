@@ -62,6 +62,6 @@ the 650 ps. A 40 ps shift hold margin on every path, tried first, cured the sync
 but took the hold buffers to 16,602 (9.1% of cell area, nearly all on scan hops); the margin on
 the synchronizers' first stages alone needed 303 shift hold buffers.
 
-Open: the mutants (25 of 30, listed in tb/pending). Not judged by this run: the top's use of
+Open: the mutants (25 of 30, then listed in the bench's pending list, now in signoff/pending). Not judged by this run: the top's use of
 the partition's views, which the top's run and flat timing judge. The DRC deck samples 51
 windows of the die, so a fault elsewhere would go unseen.
