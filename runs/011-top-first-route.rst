@@ -74,6 +74,43 @@ Own checks on the routed top (``make targets clocks clocks-flat flat``)::
     rxbuf_flat.func.FF.hold_slack_ps          -36.5      >=0 FAIL
     rxbuf_flat.shift.SS.hold_slack_ps        -197.9      >=0 FAIL
 
+Worst paths of flat timing (``make flat``, both netlists with each partition copy's
+parasitics, build/checks/flat/MODE_CORNER.*.rpt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack
+     - Path
+   * - func, SS, setup
+     - -182.5 ps
+     - ``u_store1.rd_data[298]`` to output ``rd1_data[298]``: two HB4xp67 hold cells on the
+       output take 281 ps of the 952 ps, against 520 ps of output budget
+   * - func, SS / TT / FF, hold
+     - -55.1 / -58.4 / -36.5 ps
+     - input ``rd1_req_free`` to ``u_store1.request_free_q``, then ``desc1_ready`` to
+       ``u_desc1.ready_seen``
+   * - shift, SS / TT / FF, hold
+     - -197.9 / -127.6 / -98.7 ps
+     - input ``rd1_req_free`` to ``u_store1.request_free_q`` (port 1's inputs reach registers
+       whose shift clock comes late)
+
+Here is an excerpt of the worst setup path::
+
+     754.6  754.6   clock network delay (propagated)
+      75.8  830.4 ^ u_store1.rd_data[298]$_DFF_P_/QN (SDFHx2_ASAP7_75t_SL)
+     126.9  957.3 ^ rebuffer92729/Y (BUFx2_ASAP7_75t_R)
+      46.2 1003.5 v rebuffer35665/Y (INVx4_ASAP7_75t_SL)
+     121.9 1125.4 v hold124328/Y (HB4xp67_ASAP7_75t_R)
+     159.1 1284.5 v hold124329/Y (HB4xp67_ASAP7_75t_R)
+    -520.0 1102.6   output external delay
+    -182.5   slack (VIOLATED)
+
+The hold cells on the read data outputs come from the output hold budget, which counts from the
+tree's mean arrival. A register clocked 755 ps late at the routed top leaves the output too
+little setup time once they are in.
+
 The partition pins see ``core_clk`` at 454 to 534 ps (about 350 planned), the macros 19 ps ahead
 of the top's registers (60 planned) and the boundary registers 78 ps ahead (50 planned). The
 routed netlist is proved equal to the RTL (21 s). The layout's clock tree was 539 ps at its
