@@ -10,61 +10,96 @@ bitmap and the allocator, offers descriptors on a valid/ready output with a read
 serves a read port of fixed latency 4, and holds the APB registers. Released credits return to
 the link as Gray-coded counters. `SLOTS` (TLP starts per beat) is 2.
 
-![Placed top level: the L outline, four partitions on the south edge, 32 payload banks above them](doc/rxbuf_placed.png)
+![Routed top level: the L outline, four partitions on the south edge, 32 payload banks above them](doc/rxbuf_routed.png)
 
-The picture is the placed top of run 007 (`make doc/rxbuf_placed.png` draws it).
+![Routed partition: nine crossing macros in one row, link inputs along the south edge](doc/rxbuf_port_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size on the designed
-floorplan with positive slow-corner slack before the clock tree. Clock trees, routing, GDS and a
-whole sign-off run are the next milestone.
+The pictures are the routed layouts of run 010 (`make doc/rxbuf_routed.png doc/rxbuf_port_routed.png`
+draws them).
+
+**Status: not signed off.** Both levels are routed to GDS at full size. The partition's whole
+sign-off run in both modes and every corner is OPEN with only its mutants left. The top's
+routing is congested between the bank pairs and still has routing faults, and its whole run
+was ended by the machine's memory limit before its timing and layout checks. Closing the top is
+the next milestone's main work.
+
+**RTL freeze.** The RTL is frozen at commit `e5435a7`, the last commit that changed `rtl/`. The
+runs of this milestone called for no RTL change. From now on an RTL change needs a reason from
+a report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
-Figures come from commit `2f96cd5` (runs/ names each run). Placed timing is at SS with
-5% OCV, 30 ps setup uncertainty, scan flops and clock gates, and ideal clocks.
+Figures come from the layouts built at commit `92064e9` at eight threads (runs 010 and 011).
+Later commits rebuild them unchanged: CI's DEFs have the same checksums. Timing is at the slow
+corner (SS) for setup and at every corner for hold, with 5% OCV and extracted wires. The top's
+figures are the layout tool's own extraction and the own checks (run 011), since its whole
+sign-off run ended before its timing and layout checks (run 012).
 
 | Target | Limit | rxbuf_port | rxbuf | Source |
 |---|---|---|---|---|
-| Setup slack, func, SS | >= 0 | +31.0 ps placed (core_clk), +181.9 ps (pclk) | +43.1 ps placed (core_clk) | run 007, not signed off |
-| Hold slack, SS/TT/FF, both modes | >= 0 | not run (no clock tree, no hold repair) | -8.5 ps placed, before repair | run 007 |
-| Hold buffers per level | < 6% of cell area | not run | not run | `make targets` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels, 60 ps in a partition | not run | not run | `make clocks` fails "no clock tree" |
-| pclk insertion and skew | 380 ps, 60 ps | not run | not run | as above |
-| Port budgets | specification's | early sign-off PARTIAL (5 of 5) | early sign-off PARTIAL (5 of 5) | `make early`, run 005 |
-| SLVT share | <= 35% | 9.2% | 12.3% | `make targets`, run 007 |
-| Partition utilization | 60% | 60.1% | | `make targets`, run 007 |
-| Top channels | <= 12 um | | 11.95 um | `make targets`, run 007 |
-| Static IR drop | 0.5% partition, 1.5% top | not run | not run | next milestone |
-| Routing layers | M6 partition, M7 top | set in the flow, not routed | set in the flow, not routed | `make check` |
+| Setup slack, func | >= 0 | +35.0 ps (SS) | -112.6 ps (layout), -182.5 ps flat | partition: sign-off (run 010); top: layout, `make flat` (run 011) |
+| Hold slack, every corner, both modes | >= 0 | +4.5 ps (func, FF) | -101.6 ps (layout), -197.9 ps flat (shift, SS) | as above |
+| Routing faults (DRC) | 0 | 0 | 47,579 router violations, 70 wiring faults | partition: sign-off drc; top: the router's check |
+| Hold buffers per level | < 6% of cell area | 1.71% | 9.51% (open) | `make targets` |
+| core_clk insertion, own level | 300 ps partition (budget) | 237.0 ps | 1,037.8 ps at the top's registers (open) | `make clocks` |
+| core_clk insertion across levels | <= 650 ps | | 1,037.8 ps (open) | `make clocks-flat` |
+| core_clk skew | 60 ps in a partition, 120 ps across levels | 23.8 ps | 380.3 ps (open) | `make clocks`, `make clocks-flat` |
+| pclk insertion and skew | 380 ps, 60 ps | 133.1 ps, 5.6 ps | 272.2 ps, 58.0 ps flat | `make clocks` |
+| SLVT share | <= 35% of cells | 10.1% | 22.1% | `make targets` |
+| Partition utilization | 60% (58 to 62) | 58.3% | | `make targets` |
+| Top channels | <= 12 um | | 11.95 um | `make targets` |
+| Static IR drop | 0.5% partition, 1.5% top | 0.42% (run 010) | not measured (run 012) | sign-off ir |
+| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7 | the flow's settings, sign-off routing |
 | Throughput `bench_rx_gbps` | >= 506 | 507.4 | 507.4 | bench `+test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3%, 85% (open) | 86.7%, 100% | `signoff run --only mutants` |
-| Line and branch coverage | 90% | | 98.6%, 97.9% (an earlier bench) | `signoff run --only coverage`, not in CI yet |
-| Synthesized cells | 120,000 x 1.5 / 70,000 x 1.5 | 58,943 | 103,758 | run 001 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83.3%, 85% (open) | 86.7%, 100% | sign-off mutants |
+| Line and branch coverage | 90% | 99.7%, 99.5% | 99.5%, 98.9% | sign-off coverage, in CI |
 
 ## What is closed and what is open
 
 Closed, each by a run that passes:
 
-- `signoff run --only lock,design,bench` at both levels (twelve bench runs, 20 items at the top).
-- Early sign-off (constraints, exceptions, taps) on both placed DEFs.
-- Equivalence of each level's placed, scan-stitched netlist with its RTL (`make equiv`).
-- Four-state simulation after reset on RTL and netlists (`make fourstate`).
-- Scan shift through all 8 partition chains and all 64 top chains (`make scan-shift`).
-- Floorplan and scan settings check (`make check`), SLVT share, utilization and channels.
-- The two protocol models (`make model`, outside CI).
+- Both levels synthesized, placed, clock-tree built, routed (partition to M6, top to M7), filled
+  and merged to GDS at full size; the partition's LEF and one Liberty view a corner (SS, TT, FF),
+  each written in a session of its own from an SDC without driving cells.
+- The partition's whole sign-off run, both modes and every corner (run 010): `SIGNOFF OPEN`, with
+  26 checks passed (drc, lvs, equiv, rtl, gatesim, slack, ir, power, crossings, clocks and the
+  rest) and only its mutants open.
+- Equivalence of each level's routed netlist with its RTL (`make equiv`, 22 s and 21 s).
+- `signoff run --only lock,design,bench,mutants,coverage` at both levels, in CI: coverage 99.7%
+  of lines and 99.5% of branches in the partition, 99.5% and 98.9% at the top; the top's mutants
+  86.7% of 30 and 100% of 20 in control logic.
+- Scan: 20 partition chains of at most 955 flops and 32 top chains of at most 964, each within
+  one clock root and level and ending on no synchronizer's first stage (`make check`), and the
+  scan shift simulation through every chain (`make scan-shift`, in CI).
+- Four-state simulation after reset on RTL and the routed netlists (`make fourstate`, in CI).
+- Early sign-off on both placed DEFs, the floorplan and scan check, the bump plan check.
+- The partition's own targets: hold buffers, clock insertion and skew, SLVT share and
+  utilization; the top's SLVT share and channels.
 
-Open (listed in `signoff/pending` and `tb/pending` where sign-off reports them):
+Open (the misses of checks stand in `signoff/pending` with their figures):
 
-- Mutants: the top catches 26 of 30 (bar 85%) and 20 of 20 in control logic. The partition
-  catches 25 of 30 (83.3%), listed in `tb/pending` with the cause of each survivor.
-- Coverage, gate simulation, clock trees, hold repair, routing, GDS, DRC, LVS, IR drop, power and
-  the whole sign-off run of either level: not run yet.
-- Scan chains: the partition's six core chains hold 2,865 flops each, against the plan's 1,000.
-- Size: the design places about 409,000 instances against the requirements' 275,000, and the top
-  is at 103,758 synthesized cells against its planned 70,000 (size bar 105,000).
-- The header credits limit the rate of small TLPs (design review S1): still open.
-- The move of the descriptor queues into the partition was reviewed once; its findings are in
-  `doc/design_review.rst`.
+- The top's routing does not converge (47,579 violations after four iterations a start, 70
+  wiring faults), because global routing overflows where the partitions' 1,392 north pins meet
+  the bank rows (run 011). Its setup (-112.6 ps) and hold (-101.6 ps), its hold buffers (9.51%),
+  its core_clk insertion (1,037.8 ps) and skew (380.3 ps) and flat timing in both modes at SS,
+  TT and FF follow from that and are listed in `signoff/pending` with their figures.
+- The top's whole sign-off run (run 012) was ended by the machine's memory limit (29.6 GB) after
+  its gate-level simulation. Until then lock, design, equiv, rtl, placement, bench, coverage and
+  gatesim passed; size failed (105,560 cells against 105,000, listed); structure failed on APB
+  bits that are now listed with reasons. Its slack, drc, lvs, ir, power and the other checks
+  were not reached, and a second run had not ended when these figures were written.
+- The partition's mutants: 25 of 30 caught (83.3%, bar 85%), listed in `signoff/pending` with the
+  cause of each survivor. The top's four survivors pass the bar but have no better test yet.
+- The bench does not notice a credit export counter that loses its reset (`rxbuf_port_credit_export`),
+  because the counter walks to its target before the rebase is acknowledged. It needs a test
+  that reads the counters before that.
+- The router counts 5,924 violations between the pins on the notch's edges and the notch, which
+  it takes as an obstruction and cannot mend.
+- The sign-off DRC deck ran on 51 of the partition's 255 windows; a fault elsewhere would not be
+  seen.
+- Power and IR drop of the register files and payload macros rest on typical-only views and are
+  estimates.
+- The header credits limit the rate of small TLPs (design review S1).
 - The scan ports' multicycle paths in functional mode rest on case analysis of `scan_en`; no
   testbench assertion covers them yet.
 
@@ -72,12 +107,20 @@ Open (listed in `signoff/pending` and `tb/pending` where sign-off reports them):
 
 The test command, which CI runs, is:
 
-    make ci
+    make ci THREADS=8
 
-It builds both levels through placement, runs `signoff run --only lock,design,bench,mutants` at
-each level, the early sign-off on each placed DEF, the floorplan check, the equivalence check,
-the four-state and scan shift simulations and their planted faults. `make` alone rebuilds every
-result from committed files into `build/`. `make model` runs the protocol models.
+It builds both levels from RTL through synthesis, placement, clock trees, global and detailed
+routing, fill and GDS (the partition's LEF and one Liberty view a corner in between), runs
+`signoff run --only lock,design,bench,mutants,coverage` at each level, the early sign-off on
+each placed DEF, the floorplan check, the equivalence check of each level's routed netlist, the
+four-state and scan shift simulations, the own target checks and the planted faults that each
+own check must catch. `make` alone rebuilds every result from committed files into `build/`.
+`make signoff` runs the whole sign-off of each level (recorded in `runs/signoff.csv`) and then
+the own checks: targets, clocks at each level and across them, flat timing in both modes at SS,
+TT and FF, and the scan shift simulation. `make model` runs the protocol models.
+
+The own checks print one line a figure. A miss whose key stands in `signoff/pending` prints
+OPEN and does not fail the run; a listed key whose figure passes fails until its row goes.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 the synthesis, layout, simulation and equivalence tools listed with their versions in
@@ -91,11 +134,11 @@ the synthesis, layout, simulation and equivalence tools listed with their versio
 | `models/` | simulation models of the two macros |
 | `tb/` | testbench and reference model |
 | `model/` | Murphi models of the credit protocol and the allocator pipeline |
-| `doc/` | plan, interface specification, design review table, integration notes |
+| `doc/` | plan, interface specification, design review table, integration notes, layout pictures |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout scripts and settings per stage and level |
 | `checks/` | own target checks |
 | `tools/` | everything that names the tool set |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `signoff/` | sign-off configurations, locked limits, bump plan and the pending list |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 | `tests/cases/` | bad inputs that each own check must reject |
