@@ -14,7 +14,7 @@ the link as Gray-coded counters. `SLOTS` (TLP starts per beat) is 2.
 
 ![Routed partition: nine crossing macros in one row, link inputs along the south edge](doc/rxbuf_port_routed.png)
 
-The pictures are the routed layouts of run 010 (`make doc/rxbuf_routed.png doc/rxbuf_port_routed.png`
+The pictures are the routed layouts of runs 010 and 011 (`make doc/rxbuf_routed.png doc/rxbuf_port_routed.png`
 draws them).
 
 **Status: not signed off.** Both levels are routed to GDS at full size. The partition's whole
@@ -69,8 +69,9 @@ Closed, each by a run that passes:
   of lines and 99.5% of branches in the partition, 99.5% and 98.9% at the top; the top's mutants
   86.7% of 30 and 100% of 20 in control logic.
 - Scan: 20 partition chains of at most 955 flops and 32 top chains of at most 964, each within
-  one clock root and level and ending on no synchronizer's first stage (`make check`), and the
-  scan shift simulation through every chain (`make scan-shift`, in CI).
+  one clock root and level (`make check`), none ending on a synchronizer's first stage in the
+  partition (its sign-off crossings check; the top's was not reached), and the scan shift
+  simulation through every chain of both levels (`make scan-shift`, in CI).
 - Four-state simulation after reset on RTL and the routed netlists (`make fourstate`, in CI).
 - Early sign-off on both placed DEFs, the floorplan and scan check, the bump plan check.
 - The partition's own targets: hold buffers, clock insertion and skew, SLVT share and
