@@ -31,6 +31,26 @@ Not reached: slack, parasitics, electrical, corners, clocks, sdc, crossings, rou
 lvs, grid, macros, power, ir, mutants and record. The mutants and coverage of the top pass in
 CI (86.7% of 30, 100% of 20 in control logic; 99.5% of lines, 98.9% of branches).
 
-A second whole run was started alone on the machine at ``-j 2``. Its outcome is given below
-when it has ended; until then the top's timing, DRC and IR figures in the README are the
-layout's own and the own checks', not sign-off's.
+A second whole run was started alone on the machine at ``-j 2``. It had not ended when this
+record was written (45 minutes in, the sign-off process at 24 GB); the checks that had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, structure, equiv, rtl, bench, coverage, grid
+     - pass
+   * - size
+     - fail, as in the first run (listed)
+   * - crossings
+     - fail: 348 crossings with no ``[[crossing]]`` entry, through the APB and configuration
+       synchronizers, the four reset synchronizers and the reset retiming (listed)
+   * - mutants
+     - error: Yosys's read of the RTL stopped, under the memory of the run beside it; the same
+       check passes in CI (86.7% of 30, 100% of 20)
+
+The top's slack, drc, lvs, ir, power, routing and the other layout checks have therefore not
+been judged by sign-off in this milestone. The top's timing, DRC and IR figures in the README
+are the layout's own and the own checks', not sign-off's. A top of this size needs the machine
+to itself for a whole run, and the run should start before anything else that milestone.

@@ -87,8 +87,11 @@ Open (the misses of checks stand in `signoff/pending` with their figures):
 - The top's whole sign-off run (run 012) was ended by the machine's memory limit (29.6 GB) after
   its gate-level simulation. Until then lock, design, equiv, rtl, placement, bench, coverage and
   gatesim passed; size failed (105,560 cells against 105,000, listed); structure failed on APB
-  bits that are now listed with reasons. Its slack, drc, lvs, ir, power and the other checks
-  were not reached, and a second run had not ended when these figures were written.
+  bits that are now listed with reasons. A second run, alone on the machine, had not ended when
+  these figures were written; it added grid (pass), crossings (348 unlisted crossings through
+  the top's synchronizers, listed) and an error of the mutants check under memory pressure (the
+  same check passes in CI). The top's slack, drc, lvs, ir and power are not judged by sign-off
+  yet.
 - The partition's mutants: 25 of 30 caught (83.3%, bar 85%), listed in `signoff/pending` with the
   cause of each survivor. The top's four survivors pass the bar but have no better test yet.
 - The bench does not notice a credit export counter that loses its reset (`rxbuf_port_credit_export`),
