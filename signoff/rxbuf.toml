@@ -1,6 +1,6 @@
 include = ["signoff/rxbuf.limits.toml", "signoff/rxbuf.power.toml"]
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/rxbuf/synth.v"
@@ -55,3 +55,31 @@ reason = "read data bits that no register and no bit of the ID value 0x52584246 
 what = "constant_output"
 names = ["apb_pready"]
 reason = "the registers answer in the access cycle, with no wait state, so pready is tied high"
+
+# CROSSINGS
+# The top's crossings are the configuration and status paths between apb_clk and core_clk in each
+# port's rxbuf_cfg, the port's link-up status, and the reset synchronizers. Crossings inside the
+# partition are listed in its own configuration.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctrl_enable", "u_cfg*.event_request", "u_cfg*.event_seen", "u_cfg*.load_done", "u_cfg*.load_request", "u_port*.stat_link_up"]
+reason = "levels and toggles of the configuration and status handshakes (enable, load request and done, event request and seen) and the port's link-up level, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.adv_ph", "u_apb.adv_pd", "u_apb.adv_nph", "u_apb.adv_npd", "u_apb.adv_cplh", "u_apb.adv_cpld"]
+to = ["u_cfg*.cfg_ph", "u_cfg*.cfg_pd", "u_cfg*.cfg_nph", "u_cfg*.cfg_npd", "u_cfg*.cfg_cplh", "u_cfg*.cfg_cpld"]
+reason = "advertisement registers held while a load is pending; the core side loads them only on the synchronized load request toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n", "pclk*_rst_n"]
+to = ["u_core_reset_sync.release_stage", "u_apb_reset_sync.release_stage", "u_pclk*_reset_sync.release_stage"]
+modes = ["func"]
+reason = "each domain's reset pin is asserted asynchronously and released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.retime_stage[1]", "u_core_reset_sync.retime_stage[1]"]
+modes = ["func"]
+reason = "each port's configuration block sees the other domain's synchronized reset through a two-flop synchronizer, so that its handshake toggles clear only while both resets are asserted"
