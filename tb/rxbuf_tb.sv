@@ -844,6 +844,7 @@ module rxbuf_tb;
   endtask
 
   task automatic test_malformed();
+    malformed_one_by_one();
     for (int p = 0; p < PORTS; p++) begin
       rxbuf_ref model;
       rxbuf_tlp tlp;
@@ -908,14 +909,22 @@ module rxbuf_tb;
 
     // Three writes of Length 0 framed short end in one beat: 768 credits released in one cycle.
     for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < 3; i++) begin
-        rxbuf_tlp tlp;
-        tlp = models[p].make(KIND_MWR, 1024, 1'b0);
-        tlp.reframe((i == 0) ? -1008 : -1023, models[p].random_state);
-        models[p].send(tlp);
-      end
+      add_long_triple(p, CLASS_P);
     end
     drain(10000.0);
+
+    // The same for the other classes, which need more than 192 data units to take such a charge.
+    for (int p = 0; p < PORTS; p++) begin
+      load_advertisement(p, DEFAULT_HDR, '{300, 300, 300});
+      rebase_port(p);
+      add_long_triple(p, CLASS_NP);
+      add_long_triple(p, CLASS_CPL);
+    end
+    drain(10000.0);
+
+    for (int p = 0; p < PORTS; p++) begin
+      framing_one_by_one(p);
+    end
 
     // A link reset alone must not replay the framing errors counted before it.
     check_status_all();
@@ -935,6 +944,102 @@ module rxbuf_tb;
     end
     wait_partners(3000.0);
     final_checks();
+  endtask
+
+  // MALFORMED KINDS ONE AT A TIME
+  // Each kind sets the malformed bit on its own: too long, framed short or long with the end in a
+  // later beat than the start, framed long inside one beat, and an unknown type.
+  task automatic malformed_one_by_one();
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        rxbuf_tlp tlp;
+        case (kind)
+          0: tlp = models[p].make(KIND_MWR, 65);
+          1: begin
+            tlp = models[p].make(KIND_MWR, 40);
+            tlp.reframe(-3, models[p].random_state);
+          end
+          2: begin
+            tlp = models[p].make(KIND_CPLD, 30, 1'b0);
+            tlp.reframe(2, models[p].random_state);
+          end
+          3: begin
+            tlp = models[p].make(KIND_MRD, 8);
+            tlp.reframe(1, models[p].random_state);
+          end
+          default: tlp = models[p].make(KIND_UNKNOWN, 1);
+        endcase
+        models[p].send(tlp);
+      end
+      drain(10000.0);
+      repeat (8) begin
+        @(posedge apb_clk);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        logic [31:0] status;
+        apb_read(port_reg(p, REG_STATUS), status);
+        if (status[ST_MALFORMED] !== 1'b1) begin
+          fail($sformatf("port %0d: STATUS malformed bit clear after malformed TLP kind %0d alone", p, kind));
+        end
+        apb_write(port_reg(p, REG_STATUS), 1 << ST_MALFORMED);
+        models[p].status_expect &= ~(1 << ST_MALFORMED);
+      end
+    end
+  endtask
+
+  // Three malformed TLPs of Length 0 in a row, framed short so that all three end in one beat.
+  // Each is charged 256 credits, which its good end releases.
+  function automatic void add_long_triple(int port, int tlp_class);
+    for (int i = 0; i < 3; i++) begin
+      rxbuf_tlp tlp;
+      case (tlp_class)
+        CLASS_P:  tlp = models[port].make(KIND_MWR, 1024, 1'b0);
+        CLASS_NP: tlp = models[port].make(KIND_FETCHADD, 1024, 1'b0);
+        default:  tlp = models[port].make(KIND_CPLD, 1024, 1'b0);
+      endcase
+      tlp.reframe((i == 0) ? -1008 : -1023, models[port].random_state);
+      if (i == 0) begin
+        tlp.group = 3;
+      end
+      models[port].send(tlp);
+    end
+  endfunction
+
+  // FRAMING ERRORS ONE BY ONE
+  // Only the framing bit is enabled. Each error must raise apb_irq, the bit is cleared as soon as
+  // the interrupt shows, and nothing may raise it again before the next error.
+  task automatic framing_one_by_one(int port);
+    apb_write(port_reg(port, REG_STATUS), 1 << ST_FRAMING);
+    apb_write(port_reg(port, REG_IRQ_EN), 1 << ST_FRAMING);
+    check_irq(1'b0, "with only a cleared framing bit enabled");
+    for (int round = 0; round < 3; round++) begin
+      int waited;
+      poke_frame[port] = 1;
+      @(posedge pclk[port]);
+      @(posedge pclk[port]);
+
+      // set within six apb_clk cycles of the beat, and apb_irq one cycle later
+      waited = 0;
+      while (apb_irq !== 1'b1 && waited < 8) begin
+        @(posedge apb_clk);
+        #(1.0);
+        waited++;
+      end
+      if (apb_irq !== 1'b1) begin
+        fail($sformatf("port %0d: apb_irq low %0d apb_clk cycles after framing error %0d", port, waited, round));
+      end
+      apb_write(port_reg(port, REG_STATUS), 1 << ST_FRAMING);
+      models[port].status_expect &= ~(1 << ST_FRAMING);
+      repeat (16) begin
+        @(posedge apb_clk);
+        #(1.0);
+        if (apb_irq !== 1'b0) begin
+          fail($sformatf("port %0d: apb_irq high again after framing error %0d was cleared", port, round));
+          break;
+        end
+      end
+    end
+    apb_write(port_reg(port, REG_IRQ_EN), 0);
   endtask
 
   task automatic test_big_reads();
