@@ -648,6 +648,14 @@ notch's west edge, and their read and descriptor paths run north through the
 west arm. The rest of the west arm holds the APB registers, the shift clock
 source and decap.
 
+Each slot bit feeds the write registers of all four banks, so it crosses the
+gap between a column's two pairs, and over the banks only M6 runs east to
+west. We keep that gap, which has no macro pins, free of cells with a soft
+placement blockage, and hold each bank's write register in its pair's channel
+by a placement region. Without them the placer spread the write registers over
+the whole column and filled the gap with them and their repair buffers, and
+global routing overflowed along the gap (run 013).
+
 Inside the partition the link input registers lie along the south edge under
 their pins. The nine crossing macros (8.36 x 28 um, pins on one long edge)
 stand as four facing pairs (R0 and MY) and one single macro, with 12 um pin

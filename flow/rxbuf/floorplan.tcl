@@ -60,3 +60,44 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr placed
 }
 puts "floorplan: $placed bank macros placed"
+
+# PAIR GAPS
+# The gap between a column's two pairs holds no macro pins, but every slot bit crosses it on its
+# way to both pairs, and over the banks only M6 runs east to west. The placer keeps cells out of
+# it, so that its M2 and M4 tracks stay free for those crossings. The blockage is soft, since the
+# gap's taps lie under it.
+set block [ord::get_db_block]
+foreach port {0 1 2 3} {
+    set left [expr {[snap_down [expr {$port * $column + $bank_x0}] 0.054] + $step + $bank_width}]
+    set right [expr {[snap_down [expr {$port * $column + $bank_x0}] 0.054] + 2 * $step}]
+    set bottom [snap_down $bank_y 2.16]
+    set top [expr {$bottom + 2 * $bank_height + $channel}]
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]]
+    $blockage setSoft
+}
+
+# WRITE REGISTERS
+# Each bank's write register stands in its pair's channel, beside the macro pins that it drives.
+# Left to itself the placer spread each register over the whole column, and its write data then
+# crossed the column a second time after the slot data.
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_store(\d)\.g_bank\[(\d)\]\.u_bank\.write_data_q\[} $name -> port bank]} {
+        lappend write_registers($port,$bank) $inst
+    }
+}
+foreach key [lsort [array names write_registers]] {
+    lassign [split $key ,] port bank
+    set base [snap_down [expr {$port * $column + $bank_x0}] 0.054]
+    set left [expr {$base + 2 * ($bank % 2) * $step + $bank_width}]
+    set right [expr {$base + (2 * ($bank % 2) + 1) * $step}]
+    set bottom [snap_down [expr {$bank_y + ($bank / 2) * ($bank_height + $channel)}] 2.16]
+    set region [odb::dbRegion_create $block write_${port}_${bank}]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu [expr {$bottom + $bank_height}]]
+    set group [odb::dbGroup_create $region write_${port}_${bank}]
+    foreach inst $write_registers($key) { $group addInst $inst }
+}
+puts "floorplan: [array size write_registers] write registers kept in their pair channels"
