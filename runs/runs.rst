@@ -6,7 +6,8 @@ the typical-only macros, 30 ps setup and 10 ps hold uncertainty, scan flops and 
 and ideal clocks before the tree. Slacks are in ps, areas in um2 (cells and macros). Overflow and
 DRC count come with routing. From run 009 on, routed slacks are those of the whole sign-off run
 (partition) or of the layout's own extraction (top), with propagated clocks, and the overflow
-is in tracks at the end of global routing.
+is in tracks at the end of global routing. Run 013's top slacks come from the timing reports of
+its sign-off run, and its DRC is the router's count.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,21 @@ is in tracks at the end of global routing.
      - 19,146
      - 47,579
      - 215,530
+   * - 013
+     - rxbuf_port
+     - routed, sign-off run (PASS)
+     - 35.0
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 14,321
+   * - 013
+     - rxbuf
+     - routed, pair gaps free (commit 3d93c60)
+     - 1.1
+     - 0
+     - -26.1
+     - 406
+     - 5,924
+     - 215,690

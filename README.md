@@ -14,14 +14,16 @@ the link as Gray-coded counters. `SLOTS` (TLP starts per beat) is 2.
 
 ![Routed partition: nine crossing macros in one row, link inputs along the south edge](doc/rxbuf_port_routed.png)
 
-The pictures are the routed layouts of runs 010 and 011 (`make doc/rxbuf_routed.png doc/rxbuf_port_routed.png`
+The pictures are the routed layouts of runs 010 and 013 (`make doc/rxbuf_routed.png doc/rxbuf_port_routed.png`
 draws them).
 
-**Status: not signed off.** Both levels are routed to GDS at full size. The partition's whole
-sign-off run in both modes and every corner is OPEN with only its mutants left. The top's
-routing is congested between the bank pairs and still has routing faults, and its whole run
-was ended by the machine's memory limit before its timing and layout checks. Closing the top is
-the next milestone's main work.
+**Status: the partition is signed off, the top is not.** Both levels are routed to GDS at full
+size. The partition's whole sign-off run in both modes and every corner ends in `SIGNOFF PASS`
+(run 013). The top now routes with no router violation but the 5,924 at its notch pins. Its
+whole run in both modes and every corner had passed 13 checks, with its size listed, and was in
+its DRC windows when these figures were written, so it has no verdict yet (run 013). The top's
+hold at two read request inputs and in shift, its IR drop, its hold buffers, its core_clk tree
+and flat timing across the levels are open, and are the next milestone's main work.
 
 **RTL freeze.** The RTL is frozen at commit `e5435a7`, the last commit that changed `rtl/`. The
 runs of this milestone called for no RTL change. From now on an RTL change needs a reason from
@@ -29,30 +31,34 @@ a report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
-Figures come from the layouts built at commit `92064e9` at eight threads (runs 010 and 011).
-Later commits rebuild them unchanged: CI's DEFs have the same checksums. Timing is at the slow
-corner (SS) for setup and at every corner for hold, with 5% OCV and extracted wires. The top's
-figures are the layout tool's own extraction and the own checks (run 011), since its whole
-sign-off run ended before its timing and layout checks (run 012).
+Figures come from the layouts built at commit `3d93c60` at eight threads (run 013); the
+partition's layout is the same as in run 010. Later commits leave the layouts unchanged. Timing
+is at the slow corner (SS) for setup and at every corner for hold, with 5% OCV and extracted
+wires. The levels' own slacks are sign-off's, with the partition as its timing views at the top;
+the top's come from the timing reports of its unfinished run, and its IR drop from that run's
+VDD analysis (the VSS analysis had not run).
 
 | Target | Limit | rxbuf_port | rxbuf | Source |
 |---|---|---|---|---|
-| Setup slack, func | >= 0 | +35.0 ps (SS) | -112.6 ps (layout), -182.5 ps flat | partition: sign-off (run 010); top: layout, `make flat` (run 011) |
-| Hold slack, every corner, both modes | >= 0 | +4.5 ps (func, FF) | -101.6 ps (layout), -197.9 ps flat (shift, SS) | as above |
-| Routing faults (DRC) | 0 | 0 | 47,579 router violations, 70 wiring faults | partition: sign-off drc; top: the router's check |
-| Hold buffers per level | < 6% of cell area | 1.71% | 9.51% (open) | `make targets` |
-| core_clk insertion, own level | 300 ps partition (budget) | 237.0 ps | 1,037.8 ps at the top's registers (open) | `make clocks` |
-| core_clk insertion across levels | <= 650 ps | | 1,037.8 ps (open) | `make clocks-flat` |
-| core_clk skew | 60 ps in a partition, 120 ps across levels | 23.8 ps | 380.3 ps (open) | `make clocks`, `make clocks-flat` |
-| pclk insertion and skew | 380 ps, 60 ps | 133.1 ps, 5.6 ps | 272.2 ps, 58.0 ps flat | `make clocks` |
-| SLVT share | <= 35% of cells | 10.1% | 22.1% | `make targets` |
+| Setup slack, func | >= 0 | +35.0 ps (SS) | +1.1 ps (SS); -119.8 ps flat (open) | sign-off slack; `make flat` |
+| Hold slack, every corner, both modes | >= 0 | +4.5 ps (func, FF) | -26.1 ps (func, SS, two read request inputs) and -103.6 ps (shift, SS, 81 endpoints), open; -173.5 ps flat (shift, SS, open) | sign-off slack; `make flat` |
+| DRC | 0 | 0 (deck on 51 of 255 windows) | not yet judged (run 013 was in its windows) | sign-off drc |
+| LVS | clean | pass | pass | sign-off lvs |
+| Router violations | 0 | 0 | 5,924, all between the notch pins and the notch | the router's check |
+| Hold buffers per level | < 6% of cell area | 1.71% | 9.00% (open) | `make targets` |
+| core_clk insertion, own level | 300 ps partition (budget) | 236.6 ps | 1,142.8 ps at the top's registers (open) | `make clocks` |
+| core_clk insertion across levels | <= 650 ps | | 1,142.8 ps (open) | `make clocks-flat` |
+| core_clk skew | 60 ps in a partition, 120 ps across levels | 23.6 ps | 478.4 ps at the top, 489.4 ps across levels (open) | `make clocks`, `make clocks-flat` |
+| pclk insertion and skew | 380 ps, 60 ps | 134.1 ps, 6.1 ps | 304.4 ps; 108.7 ps across levels for pclk3 (open) | `make clocks`, `make clocks-flat` |
+| SLVT share | <= 35% of cells | 10.1% | 15.3% | `make targets` |
 | Partition utilization | 60% (58 to 62) | 58.3% | | `make targets` |
 | Top channels | <= 12 um | | 11.95 um | `make targets` |
-| Static IR drop | 0.5% partition, 1.5% top | 0.42% (run 010) | not measured (run 012) | sign-off ir |
-| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7 | the flow's settings, sign-off routing |
+| Static IR drop | 0.5% partition, 1.5% top | 0.42% | 2.71% on VDD (open) | sign-off ir |
+| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7 | sign-off routing |
 | Throughput `bench_rx_gbps` | >= 506 | 507.4 | 507.4 | bench `+test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3%, 85% (open) | 86.7%, 100% | sign-off mutants |
-| Line and branch coverage | 90% | 99.7%, 99.5% | 99.5%, 98.9% | sign-off coverage, in CI |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 86.7%, 100% (before the bench change; not yet judged since) | sign-off mutants |
+| Line and branch coverage | 90% | 99.7%, 99.5% | pass (run 013) | sign-off coverage |
+| Cells, buffers and ties aside | 105,000 at the top | 58,679 | 105,560 (open) | sign-off size, synthesized netlist |
 
 ## What is closed and what is open
 
@@ -61,42 +67,47 @@ Closed, each by a run that passes:
 - Both levels synthesized, placed, clock-tree built, routed (partition to M6, top to M7), filled
   and merged to GDS at full size; the partition's LEF and one Liberty view a corner (SS, TT, FF),
   each written in a session of its own from an SDC without driving cells.
-- The partition's whole sign-off run, both modes and every corner (run 010): `SIGNOFF OPEN`, with
-  26 checks passed (drc, lvs, equiv, rtl, gatesim, slack, ir, power, crossings, clocks and the
-  rest) and only its mutants open.
-- Equivalence of each level's routed netlist with its RTL (`make equiv`, 22 s and 21 s).
-- `signoff run --only lock,design,bench,mutants,coverage` at both levels, in CI: coverage 99.7%
-  of lines and 99.5% of branches in the partition, 99.5% and 98.9% at the top; the top's mutants
-  86.7% of 30 and 100% of 20 in control logic.
-- Scan: 20 partition chains of at most 955 flops and 32 top chains of at most 964, each within
-  one clock root and level (`make check`), none ending on a synchronizer's first stage in the
-  partition (its sign-off crossings check; the top's was not reached), and the scan shift
-  simulation through every chain of both levels (`make scan-shift`, in CI).
+- The partition's whole sign-off run, both modes and every corner (run 013): `SIGNOFF PASS`, 27
+  checks passed, mutants 27 of 30 (90%) and 18 of 20 in control logic.
+- The top's routing: no router violation besides the notch pins, no wiring fault, LVS clean in
+  its sign-off run (run 013).
+- In the top's whole run so far: lock, design, structure, equiv, rtl, crossings (with the top's
+  synchronizers, handshakes and resets listed), bench, coverage, lvs, placement, grid, power and
+  gatesim pass.
+- Equivalence of each level's routed netlist with its RTL (`make equiv`, 18 s and 22 s).
+- Scan: 20 partition chains and 32 top chains of at most 1,000 flops (112 through the whole
+  top), each within one clock root and level (`make check`), none ending on a synchronizer's first stage (sign-off
+  crossings at both levels), and the scan shift simulation through every chain of both levels
+  (`make scan-shift`, in CI).
 - Four-state simulation after reset on RTL and the routed netlists (`make fourstate`, in CI).
 - Early sign-off on both placed DEFs, the floorplan and scan check, the bump plan check.
-- The partition's own targets: hold buffers, clock insertion and skew, SLVT share and
-  utilization; the top's SLVT share and channels.
+- The partition's own targets (hold buffers, clock insertion and skew, SLVT share, utilization)
+  and the top's SLVT share, channels and pclk trees at its own level.
 
 Open (the misses of checks stand in `signoff/pending` with their figures):
 
-- The top's routing does not converge (47,579 violations after four iterations a start, 70
-  wiring faults), because global routing overflows where the partitions' 1,392 north pins meet
-  the bank rows (run 011). Its setup (-112.6 ps) and hold (-101.6 ps), its hold buffers (9.51%),
-  its core_clk insertion (1,037.8 ps) and skew (380.3 ps) and flat timing in both modes at SS,
-  TT and FF follow from that and are listed in `signoff/pending` with their figures.
-- The top's whole sign-off run (run 012) was ended by the machine's memory limit (29.6 GB) after
-  its gate-level simulation. Until then lock, design, equiv, rtl, placement, bench, coverage and
-  gatesim passed; size failed (105,560 cells against 105,000, listed); structure failed on APB
-  bits that are now listed with reasons. A second run, alone on the machine, had not ended when
-  these figures were written; it added grid (pass), crossings (348 unlisted crossings through
-  the top's synchronizers, listed) and an error of the mutants check under memory pressure (the
-  same check passes in CI). The top's slack, drc, lvs, ir and power are not judged by sign-off
-  yet.
-- The partition's mutants: 25 of 30 caught (83.3%, bar 85%), listed in `signoff/pending` with the
-  cause of each survivor. The top's four survivors pass the bar but have no better test yet.
-- The bench does not notice a credit export counter that loses its reset (`rxbuf_port_credit_export`),
-  because the counter walks to its target before the rebase is acknowledged. It needs a test
-  that reads the counters before that.
+- The top's whole sign-off run had not ended when these figures were written: drc, ir, slack,
+  mutants, macros, routing and the rest had no verdict yet. Its timing reports give setup
+  +1.1 ps and hold -26.1 ps at SS (`rd1_req_blk[3]` and `rd0_req_free` into the read request
+  registers) and -103.6 ps in shift at SS (81 endpoints). These have no pending row yet, since
+  their check had not reported.
+- The top's IR drop on VDD is 2.71% against 1.5% at the top. The bump plan gives each bump one
+  source point; spreading each bump's points over the straps under its pad is the next step.
+- The top's hold buffers (9.00%), core_clk insertion (1,142.8 ps) and skew (478.4 ps), pclk3's
+  skew across the levels (108.7 ps), and flat timing across the levels in both modes at SS, TT
+  and FF (setup -119.8 ps at the outputs of ports 0 and 1, hold -94.4 ps in func and -173.5 ps
+  in shift). Flat timing's worst paths are at the ports of ports 0 and 1, where the top's own
+  timing gives at least +1.1 ps of setup and -26.1 ps of hold; the difference is not yet traced.
+- The top's synthesized netlist has 105,560 cells, buffers and ties aside, against the bar of
+  105,000.
+- The partition's three surviving mutants: an nblk bit that no legal stream reaches, a clock
+  gate inverted on one entry (invisible without delays), and the tail beats of a dropped TLP,
+  which change nothing at the core. The last needs the interface specification to say whether
+  a discarded tail beat sets STATUS bit 6.
+- The bench cannot notice a credit export counter that loses its reset
+  (`rxbuf_port_credit_export`): the reset acts only at power-on, and only lengthens the climb to
+  `fcN_ready`, for which the specification gives no time limit.
+- The framing interrupt check of the malformed run has a margin of one APB cycle.
 - The router counts 5,924 violations between the pins on the notch's edges and the notch, which
   it takes as an obstruction and cannot mend.
 - The sign-off DRC deck ran on 51 of the partition's 255 windows; a fault elsewhere would not be
