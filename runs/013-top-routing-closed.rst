@@ -138,9 +138,19 @@ results when this record was written, 2 h 20 min in (its sign-off process at 19 
     PASS  gatesim      24 of 24 items passed, 6102 s
     PASS  macros       11 of 11 items passed, 7875 s
 
-Its DRC had cut the die into 938 windows and finished about one a minute; the deck had run on
-121 of them. Slack, ir, routing, mutants and the rest had not reported. Their reports in the
-run's folder give, before any verdict:
+Later, before this record was committed:
+
+.. code-block:: text
+
+    FAIL  electrical   10 of 13 items passed, 8550 s
+            fail slew/func/SS: 4 pins over; worst u_core_clock_mux.u_mux/A2 0.3686 ns (at most 0.32)
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: desc1_ready[0], desc1_ready[1]
+    PASS  parasitics   3 of 3 items passed, 8559 s
+    FAIL  slack        38 of 45 items passed, 8566 s
+            fail hold/func/SS: -0.02613 ns (at least 0), rd1_req_blk[3] to u_store1.request_blk_q[3]$_DFF_P_/D; 2 of 64142 endpoints miss
+            fail hold/shift/SS: -0.10362 ns (at least 0), u_port1/stat_link_up to u_cfg1.u_link_up_sync.meta$_DFF_P_/D; 81 of 64232 endpoints miss
+            fail output_hold/shift/FF: -0.012299 ns (at least 0), u_port1/fc_cpld[7] to fc1_cpld[7]; 44 of 3254 endpoints miss
+    PASS  corners      11 of 11 items passed, 8569 s
 
 .. list-table::
    :header-rows: 1
@@ -157,19 +167,19 @@ run's folder give, before any verdict:
      - +170.2 / +244.2 ps
      - -15.1 / -9.7 ps
      - 2 / 2
-   * - shift, SS / TT
-     - +4,070.8 / +4,681.0 ps
-     - -103.6 / -63.2 ps (``u_cfg1.u_link_up_sync.meta``, ``u_store1.request_blk_q[3]``)
-     - 81 / 78
-   * - shift, FF
-     - not yet run
-     - not yet run
-     -
+   * - shift, SS / TT / FF
+     - met
+     - -103.6 / -63.2 / -42.1 ps
+     - 81 / 78 / 102
+
+Each miss has a row in ``signoff/pending``. Its DRC had cut the die into 938 windows and
+finished about one a minute. Drc, ir, routing, mutants, clocks and the rest had not reported
+when this record was committed.
 
 The VDD analysis gives 2.71% of drop (19.0 mV worst, 1.8 mV on average) against 1.5% at the
 top; the VSS analysis had not run. The bump plan gives each bump a single source point, which on
 this grid reads near 2.7%; source points spread over the straps under each pad are the next
 step.
 
-Not run or not judged here: the top's drc, slack, ir, routing, mutants and record checks; a
+Not run or not judged here: the top's drc, ir, routing, mutants, clocks and record checks; a
 hold repair of the two read request inputs and of the shift paths after routing; an ECO.

@@ -20,10 +20,11 @@ draws them).
 **Status: the partition is signed off, the top is not.** Both levels are routed to GDS at full
 size. The partition's whole sign-off run in both modes and every corner ends in `SIGNOFF PASS`
 (run 013). The top now routes with no router violation but the 5,924 at its notch pins. Its
-whole run in both modes and every corner had passed 13 checks, with its size listed, and was in
-its DRC windows when these figures were written, so it has no verdict yet (run 013). The top's
-hold at two read request inputs and in shift, its IR drop, its hold buffers, its core_clk tree
-and flat timing across the levels are open, and are the next milestone's main work.
+whole run in both modes and every corner had passed 16 checks and failed two (slack on hold,
+electrical), with its size listed, and was in its DRC windows when these figures were written,
+so it has no verdict yet (run 013). The top's hold at two read request inputs and in shift, two
+clock mux input slews, two port buffers, its IR drop, its hold buffers, its core_clk tree and
+flat timing across the levels are open, and are the next milestone's main work.
 
 **RTL freeze.** The RTL is frozen at commit `e5435a7`, the last commit that changed `rtl/`. The
 runs of this milestone called for no RTL change. From now on an RTL change needs a reason from
@@ -35,8 +36,8 @@ Figures come from the layouts built at commit `3d93c60` at eight threads (run 01
 partition's layout is the same as in run 010. Later commits leave the layouts unchanged. Timing
 is at the slow corner (SS) for setup and at every corner for hold, with 5% OCV and extracted
 wires. The levels' own slacks are sign-off's, with the partition as its timing views at the top;
-the top's come from the timing reports of its unfinished run, and its IR drop from that run's
-VDD analysis (the VSS analysis had not run).
+the top's come from its run's slack check, and its IR drop from that run's VDD analysis, before
+its ir check reported.
 
 | Target | Limit | rxbuf_port | rxbuf | Source |
 |---|---|---|---|---|
@@ -72,8 +73,8 @@ Closed, each by a run that passes:
 - The top's routing: no router violation besides the notch pins, no wiring fault, LVS clean in
   its sign-off run (run 013).
 - In the top's whole run so far: lock, design, structure, equiv, rtl, crossings (with the top's
-  synchronizers, handshakes and resets listed), bench, coverage, lvs, placement, grid, power and
-  gatesim pass.
+  synchronizers, handshakes and resets listed), bench, coverage, lvs, placement, grid, power,
+  gatesim, macros, parasitics and corners pass.
 - Equivalence of each level's routed netlist with its RTL (`make equiv`, 18 s and 22 s).
 - Scan: 20 partition chains and 32 top chains of at most 1,000 flops (112 through the whole
   top), each within one clock root and level (`make check`), none ending on a synchronizer's first stage (sign-off
@@ -86,11 +87,12 @@ Closed, each by a run that passes:
 
 Open (the misses of checks stand in `signoff/pending` with their figures):
 
-- The top's whole sign-off run had not ended when these figures were written: drc, ir, slack,
-  mutants, macros, routing and the rest had no verdict yet. Its timing reports give setup
-  +1.1 ps and hold -26.1 ps at SS (`rd1_req_blk[3]` and `rd0_req_free` into the read request
-  registers) and -103.6 ps in shift at SS (81 endpoints). These have no pending row yet, since
-  their check had not reported.
+- The top's whole sign-off run had not ended when these figures were written: drc, ir, routing,
+  mutants, clocks and the rest had no verdict yet. Its slack check fails on hold only: -26.1 ps
+  at SS (`rd1_req_blk[3]` and `rd0_req_free` into the read request registers, two endpoints at
+  each corner) and -103.6 ps in shift at SS (81 endpoints), with setup met (+1.1 ps). Its
+  electrical check fails on the slew at two clock root mux inputs (368.6 ps against 320) and on
+  two inputs without a port buffer (`desc1_ready`). All are listed in `signoff/pending`.
 - The top's IR drop on VDD is 2.71% against 1.5% at the top. The bump plan gives each bump one
   source point; spreading each bump's points over the straps under its pad is the next step.
 - The top's hold buffers (9.00%), core_clk insertion (1,142.8 ps) and skew (478.4 ps), pclk3's
