@@ -44,8 +44,19 @@ proc match_shift_clock {} {
     # The shift net runs from the apb_clk pin to all six muxes, up to 1,060 um. Unrepeated, its
     # far muxes see so slow a slew that one delay cell there adds hundreds of ps. Repeaters every
     # SHIFT_REPEATER_WIRE um go in first and are legalized before any arrival is measured.
+    # The repair takes every clock net, and on the built trees it had put 437 repeaters into 162
+    # nets, which took core_clk from about 650 to 1,143 ps of insertion: the trees' nets are held
+    # untouched while it runs, so that only the shift net gets repeaters.
+    set shift_net [[[ord::get_db_block] findBTerm apb_clk] getNet]
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && $net ne $shift_net} { lappend held [$net getName] }
+    }
+    set held [get_nets $held]
+    set_dont_touch $held
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length $::env(SHIFT_REPEATER_WIRE)
+    unset_dont_touch $held
     detailed_placement
     estimate_parasitics -placement
 
