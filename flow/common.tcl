@@ -35,6 +35,22 @@ proc save_stage {name} {
     write_verilog $::env(BUILD_DIR)/$name.v
 }
 
+# PORT REFERENCES
+# The SDC counts the port delays from the register nearest the clock's mean arrival, which it
+# picks when it is read. Read before a stage has wire parasitics, it picks by ideal wires: at the
+# top the chosen register came 61 ps after the mean at SS on extracted wires, so the routed
+# repair saw 57 ps more hold at two read request inputs than sign-off did. A level that sets
+# PORT_REFERENCE_ON_WIRES reads its SDC again once the stage has parasitics, and estimates them
+# again after it, since the timer keeps the loads that it had when the arrivals were asked for.
+proc reread_port_references {reader sdc estimate} {
+    if {![info exists ::env(PORT_REFERENCE_ON_WIRES)] || !$::env(PORT_REFERENCE_ON_WIRES)} return
+    if {[string match extract* [lindex $estimate 0]]} { {*}$estimate }
+    $reader $sdc
+    set_propagated_clock [all_clocks]
+    {*}$estimate
+    puts "port references: $sdc read again on wire parasitics"
+}
+
 # REPORTS
 proc report_stage {name} {
     set reports $::env(BUILD_DIR)/reports

@@ -29,6 +29,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
+reread_port_references read_layout_sdc $::env(SDC) {estimate_parasitics -placement}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -19,6 +19,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_con
 
 # REPAIR
 estimate_parasitics -global_routing
+reread_port_references read_layout_sdc $::env(SDC) {estimate_parasitics -global_routing}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -22,6 +22,7 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $iterations \
 
 # ROUTED REPAIR
 # Timing is repaired on extracted wires, and each round is routed again.
+reread_port_references read_layout_sdc $::env(SDC) [list extract_routed $rules]
 repair_routed $rules $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
 
 # FILL

@@ -20,6 +20,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[file exists $shift_clock]} { match_shift_clock }
 
 estimate_parasitics -placement
+reread_port_references read_sdc $::env(SDC) {estimate_parasitics -placement}
 # CROSSINGS IN SHIFT
 # Shift hold is not repaired again after routing, and where one clock reaches two trees of a
 # level their routed skew can differ from the estimate. A level can give its synchronizers'

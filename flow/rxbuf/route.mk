@@ -21,3 +21,7 @@ export FILL_CELLS          = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_AS
 export SHIFT_DELAY_CELL    = BUFx4_ASAP7_75t_R
 export SHIFT_DELAY_STEP    = 25
 export SHIFT_REPEATER_WIRE = 60
+
+# PORT REFERENCES
+# The SDC is read again once each stage has wire parasitics (flow/common.tcl).
+export PORT_REFERENCE_ON_WIRES = 1
