@@ -36,3 +36,37 @@ build_offset_clock_trees -max_skew 40 -apply_ndr half \
 unset_clock_latency $macro_clocks
 unset_clock_latency $capture_clocks
 
+
+# CLOCK MUX SELECTS
+# Each root mux's select inverter lies where scan_mode arrives, up to 150 um from its mux, and
+# as the INVx1 of the RTL it gave the mux's A2 pin 369 ps of slew at SS, against 320. scan_mode
+# is held by case analysis, so timing repair leaves that net alone: the inverters are sized up
+# here, and the legalization that follows the tree makes room for them.
+foreach inst [$block getInsts] {
+    if {![string match *_clock_mux.u_select_inv [$inst getName]]} continue
+    replace_cell [$inst getName] $::env(CLOCK_SELECT_CELL)
+}
+
+# PORT BUFFERS
+# Placement's timing repair folded the buffers of desc1_ready[0] and [1] into the gates behind
+# them, so those inputs met logic directly. Each data input that reaches a cell other than a
+# buffer, an inverter or a block gets a buffer after its pin again, which later repairs keep.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
+        -buffer_name port_buffer -net_name port_buffer]
+    set name [expr {[catch {$buffer getName} found] ? [get_full_name $buffer] : $found}]
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets [$net getName]]
+    lappend port_buffers [$bterm getName]
+}
+puts "port buffers: [llength $port_buffers] inputs buffered again: $port_buffers"

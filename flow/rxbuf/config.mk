@@ -22,6 +22,8 @@ export IO_PLACER_V       = M5 M7
 # POWER GRID
 export PDN_STRAP_PITCH   = 5.4
 export BUMP_PITCH        = 40.0
+export BUMP_PAD          = 16.0
+export BUMP_POINT_STEP   = 4.0
 
 # PLACEMENT
 export PLACE_DENSITY     = 0.60
@@ -33,3 +35,7 @@ export SCAN_CHAINS       = apb_clk 1 pclk0 1 pclk1 1 pclk2 1 pclk3 1 core_clk 27
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK ROOTS AND PORTS (flow/rxbuf/clocks.tcl)
+export CLOCK_SELECT_CELL = INVx4_ASAP7_75t_R
+export PORT_BUFFER_CELL  = BUFx2_ASAP7_75t_R
