@@ -45,6 +45,8 @@ rxbuf_MACRO_LIBS      := $(LIB_DIR)/fakeram7_256x256.lib $(PORT_VIEWS)/rxbuf_por
 rxbuf_FAST_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(PORT_VIEWS)/rxbuf_port_FF.lib
 rxbuf_GDS             := $(BUILD)/rxbuf_port/final.gds
 rxbuf_BLACKBOXES      := rxbuf_port
+# The top's shift paths are repaired for hold again once routed (flow/shift_eco.tcl).
+rxbuf_SHIFT_ECO       := 1
 
 # CONTENT STAMPS
 # A stage is redone only when the content of its inputs changes: each stamp holds the sums of
@@ -135,12 +137,15 @@ $(BUILD)/$(1)/groute.def $(BUILD)/$(1)/groute.v &: $(BUILD)/$(1)/groute.stamp
 
 # DETAILED ROUTE AND FILL
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/groute.def constraints/$(1).func.sdc flow/route.tcl \
-		flow/$(1)/config.mk flow/$(1)/route.mk flow/corners.tcl $(FLOW_COMMON) FORCE
+		flow/$(1)/config.mk flow/$(1)/route.mk flow/corners.tcl $(FLOW_COMMON) \
+		$(if $($(1)_SHIFT_ECO),flow/shift_eco.tcl constraints/$(1).shift.sdc) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TECH_LEF) $(SC_LEFS) $(SS_LIBS) $(FF_LIBS) $(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/route.stamp
 	@echo "$(1): detailed route, log in $(BUILD)/$(1)/logs/route.log"
 	@$(call layout_env,$(1)) SETTINGS="$(call late_settings,$(1))" $(RUN_LAYOUT) flow/route.tcl > $(BUILD)/$(1)/logs/route.log 2>&1
+	$(if $($(1)_SHIFT_ECO),@echo "$(1): shift hold on the routed layout (log in $(BUILD)/$(1)/logs/shift_eco.log)")
+	$(if $($(1)_SHIFT_ECO),@$(call layout_env,$(1)) SETTINGS="$(call late_settings,$(1))" SDC=constraints/$(1).shift.sdc $(RUN_LAYOUT) flow/shift_eco.tcl > $(BUILD)/$(1)/logs/shift_eco.log 2>&1)
 
 # GDS
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $($(1)_GDS)

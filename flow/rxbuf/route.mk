@@ -13,6 +13,8 @@ export ROUTED_SETUP_MARGIN = 0
 # tracks, so its detailed routing is cut at four iterations a start.
 export ROUTE_END_ITER      = 4
 export ROUTED_HOLD_MARGIN  = 2
+# Shift hold is repaired again on the routed layout (flow/shift_eco.tcl).
+export SHIFT_ROUTED_HOLD_MARGIN = 5
 # Most of the west arm is empty. Decap cells fill it first, because one-site fillers gave 4.8
 # million instances there, and sign-off grew to 43 GB on that layout before the machine stopped it.
 export FILL_CELLS          = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
