@@ -108,7 +108,9 @@ The clocks are asynchronous to each other in ``func``. In ``shift``,
 the six roots, and the whole design runs on one 100 MHz shift clock. The shift
 clock reaches the ``pclkN`` and ``apb_clk`` muxes through branches whose delay
 matches the insertion of the core tree, and each register sees it within the
-skew budget. Scan flops keep their hold arc on D, which is why paths that
+skew budget. Only the shift net from the ``apb_clk`` pin to the six muxes gets
+repeaters; the functional trees keep their own buffering. Shift hold is
+repaired at the clock tree and once more on the routed top. Scan flops keep their hold arc on D, which is why paths that
 are crossings in ``func`` are timed for hold in ``shift``. Scan chains never
 cross a root or a level, never end on the first stage of a synchronizer, and
 hold at most 1,000 flops each, so one load takes at most 10 us of shift. The
@@ -882,7 +884,9 @@ partition cell sees the drop of the top mesh and of its own grid in series.
 The top takes the larger share because it carries the payload macros (32 at
 5 mW each, 160 mW) and the partitions' current across the whole outline,
 while a partition's grid is short and dense and its nine macros draw
-13.5 mW. The bump points are given to sign-off as the power sources.
+13.5 mW. The bump points are given to sign-off as the power sources: each
+bump's pad, 16 um wide, lies on its M9 strap over that length, so each bump is
+given as five points 4 um apart along the strap under its pad.
 
 Signals route to M6 in the partition and to M7 at the top. M7 is vertical, so
 no top wire crosses a partition from east to west, and top nets run in the
