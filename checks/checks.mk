@@ -22,6 +22,14 @@ clocks:
 			$(RUN_LAYOUT) checks/clocks.tcl > $(CHECKS_DIR)/clocks_$(level).log 2>&1 || status=1; \
 		grep -E '^(rxbuf|NOTE)' $(CHECKS_DIR)/clocks_$(level).log;) exit $$status
 
+# Each level's routed layout as its flow reports it: setup and hold slack in func (and in shift
+# where the top repairs shift hold when routed), and the router's violations.
+routed:
+	@status=0; \
+	python3 checks/routed.py rxbuf_port --reports $(BUILD)/rxbuf_port/reports || status=1; \
+	python3 checks/routed.py rxbuf --reports $(BUILD)/rxbuf/reports $(if $(rxbuf_SHIFT_ECO),--shift) || status=1; \
+	exit $$status
+
 # FLAT TIMING
 # The top's netlist with each partition copy's netlist and parasitics, in both modes at SS, TT
 # and FF, one session each.
@@ -53,7 +61,7 @@ clocks-flat:
 
 # Every check runs, whatever the ones before it gave.
 own-checks:
-	@status=0; for check in targets clocks clocks-flat flat scan-shift; do \
+	@status=0; for check in targets clocks clocks-flat flat routed scan-shift; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -102,9 +110,15 @@ flat-fault:
 		FLAT_TOP_SPEF=$(CASES_DIR)/none.spef FLAT_PORT_SPEF=$(CASES_DIR)/none.spef \
 		LIBS="$(call corner_libs,SS)" SDC=constraints/rxbuf.func.sdc MODE=func CORNER=SS $(RUN_LAYOUT) checks/flat.tcl)
 
+# Reports with a setup miss and a router violation.
+routed-fault:
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,routed_bad,routed.func.setup_slack_ps .* FAIL,python3 checks/routed.py rxbuf_port --reports tests/cases/routed_bad)
+	$(call expect_failure,routed_bad_drc,routed.router_violations .* FAIL,python3 checks/routed.py rxbuf_port --reports tests/cases/routed_bad)
+
 own-checks-fault:
-	@status=0; for check in targets-fault clocks-fault flat-fault scan-fault; do \
+	@status=0; for check in targets-fault clocks-fault flat-fault scan-fault routed-fault; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
-.PHONY: targets clocks flat clocks-flat own-checks targets-fault clocks-fault flat-fault own-checks-fault
+.PHONY: targets clocks flat clocks-flat routed own-checks targets-fault clocks-fault flat-fault routed-fault own-checks-fault
