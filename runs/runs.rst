@@ -7,7 +7,9 @@ and ideal clocks before the tree. Slacks are in ps, areas in um2 (cells and macr
 DRC count come with routing. From run 009 on, routed slacks are those of the whole sign-off run
 (partition) or of the layout's own extraction (top), with propagated clocks, and the overflow
 is in tracks at the end of global routing. Run 013's top slacks come from the timing reports of
-its sign-off run, and its DRC is the router's count.
+its sign-off run, and its DRC is the router's count. Run 014's first top row is its sign-off
+run's (the deck's DRC and the router's count); its second comes from the layout tool's timing
+read in sign-off's order (parasitics, then the SDC, one corner a session).
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +167,21 @@ its sign-off run, and its DRC is the router's count.
      - 406
      - 5,924
      - 215,690
+   * - 014
+     - rxbuf
+     - routed, trees and port references (commit 2035fea), sign-off run
+     - -71.0
+     - -1,741.0
+     - 3.0
+     - 16
+     - 0 (deck), 5,924 (router)
+     - 214,669
+   * - 014
+     - rxbuf
+     - routed, shift repair without outputs (commit 18949d4), layout tool
+     - 3.1
+     - 0
+     - -72.4
+     - 16
+     - 5,924 (router)
+     - 214,673

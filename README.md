@@ -14,17 +14,20 @@ the link as Gray-coded counters. `SLOTS` (TLP starts per beat) is 2.
 
 ![Routed partition: nine crossing macros in one row, link inputs along the south edge](doc/rxbuf_port_routed.png)
 
-The pictures are the routed layouts of runs 010 and 013 (`make doc/rxbuf_routed.png doc/rxbuf_port_routed.png`
-draws them).
+The pictures are the routed layouts of run 010 (partition) and of commit `18949d4` (top)
+(`make doc/rxbuf_routed.png doc/rxbuf_port_routed.png` draws them).
 
 **Status: the partition is signed off, the top is not.** Both levels are routed to GDS at full
 size. The partition's whole sign-off run in both modes and every corner ends in `SIGNOFF PASS`
-(run 013). The top now routes with no router violation but the 5,924 at its notch pins. Its
-whole run in both modes and every corner had passed 16 checks and failed two (slack on hold,
-electrical), with its size listed, and was in its DRC windows when these figures were written,
-so it has no verdict yet (run 013). The top's hold at two read request inputs and in shift, two
-clock mux input slews, two port buffers, its IR drop, its hold buffers, its core_clk tree and
-flat timing across the levels are open, and are the next milestone's main work.
+(run 013). The top's whole run in both modes and every corner is under way on the layout of
+commit `2035fea` (run 014): when these figures were written it had passed 17 checks, listed its
+size, and failed two (slack, electrical), and its exception audits, power, IR drop, routing and
+clock checks had not reported. Its one real timing miss is func setup at the credit outputs of
+ports 2 and 3 (-71.0 ps at SS), which the routed shift repair had caused; commit `18949d4`
+leaves the outputs out of that repair, which restores them in the layout tool's own timing
+(+121.5 ps) and opens their shift output hold instead (-45.6 ps at TT, -72.4 ps at FF, in that
+tool's timing, not yet in a sign-off run). The top's clock trees, hold buffers, input hold,
+clock mux slews and port buffers, which run 013 left open, now pass.
 
 **RTL freeze.** The RTL is frozen at commit `e5435a7`, the last commit that changed `rtl/`. The
 runs of this milestone called for no RTL change. From now on an RTL change needs a reason from
@@ -32,33 +35,35 @@ a report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
-Figures come from the layouts built at commit `3d93c60` at eight threads (run 013); the
-partition's layout is the same as in run 010. Later commits leave the layouts unchanged. Timing
-is at the slow corner (SS) for setup and at every corner for hold, with 5% OCV and extracted
-wires. The levels' own slacks are sign-off's, with the partition as its timing views at the top;
-the top's come from its run's slack check, and its IR drop from that run's VDD analysis, before
-its ir check reported.
+The partition's figures come from its layout of run 010 and its whole run of run 013. The top's
+come from two layouts built at eight threads from the same placed netlist (run 014): sign-off's
+figures from its whole run on the layout of commit `2035fea`, and the own checks and the layout
+tool's figures from the layout of commit `18949d4`, which differs from it only in the routed
+shift repair (50 hold buffers in place of 237). Timing is at the slow corner (SS) for setup and
+at every corner for hold, with 5% OCV and extracted wires; at the top the partition is its
+timing views, and flat timing (`make flat`) takes its netlist and parasitics instead.
 
 | Target | Limit | rxbuf_port | rxbuf | Source |
 |---|---|---|---|---|
-| Setup slack, func | >= 0 | +35.0 ps (SS) | +1.1 ps (SS); -119.8 ps flat (open) | sign-off slack; `make flat` |
-| Hold slack, every corner, both modes | >= 0 | +4.5 ps (func, FF) | -26.1 ps (func, SS, two read request inputs) and -103.6 ps (shift, SS, 81 endpoints), open; -173.5 ps flat (shift, SS, open) | sign-off slack; `make flat` |
-| DRC | 0 | 0 (deck on 51 of 255 windows) | not yet judged (run 013 was in its windows) | sign-off drc |
-| LVS | clean | pass | pass | sign-off lvs |
-| Router violations | 0 | 0 | 5,924, all between the notch pins and the notch | the router's check |
-| Hold buffers per level | < 6% of cell area | 1.71% | 9.00% (open) | `make targets` |
-| core_clk insertion, own level | 300 ps partition (budget) | 236.6 ps | 1,142.8 ps at the top's registers (open) | `make clocks` |
-| core_clk insertion across levels | <= 650 ps | | 1,142.8 ps (open) | `make clocks-flat` |
-| core_clk skew | 60 ps in a partition, 120 ps across levels | 23.6 ps | 478.4 ps at the top, 489.4 ps across levels (open) | `make clocks`, `make clocks-flat` |
-| pclk insertion and skew | 380 ps, 60 ps | 134.1 ps, 6.1 ps | 304.4 ps; 108.7 ps across levels for pclk3 (open) | `make clocks`, `make clocks-flat` |
-| SLVT share | <= 35% of cells | 10.1% | 15.3% | `make targets` |
+| Setup slack, func | >= 0 | +35.0 ps (SS) | -71.0 ps at port 3's fc outputs in sign-off (`2035fea`, open); +3.1 ps in the layout tool and +3.1 ps flat (`18949d4`) | sign-off slack; layout tool; `make flat` |
+| Hold slack, every corner, both modes | >= 0 | +4.5 ps (func, FF) | all met in sign-off (`2035fea`); `18949d4`: func met, shift output hold at port 3's fc outputs -45.6 ps (TT) and -72.4 ps (FF) in the layout tool (open), flat shift -35.8 ps (TT) and -61.8 ps (FF) (open) | sign-off slack; layout tool; `make flat` |
+| DRC | 0 | 0 (deck on 51 of 255 windows) | 0 (deck on 938 of the die's windows, `2035fea`) | sign-off drc |
+| LVS | clean | pass | pass (`2035fea`) | sign-off lvs |
+| Router violations | 0 | 0 | 5,924, all between the notch pins and the notch (open) | `make routed` |
+| Slew at every pin | 320 ps at SS | met | met (`2035fea`; 368.6 ps at two clock mux inputs before) | sign-off electrical |
+| Hold buffers per level | < 6% of cell area | 1.71% | 4.54% | `make targets` |
+| core_clk insertion, own level | 300 ps partition (budget) | 236.6 ps | 556.9 ps at the top's registers, 266.8 to 297.4 ps at the partition pins | `make clocks` |
+| core_clk insertion across levels | <= 650 ps | | 556.9 ps | `make clocks-flat` |
+| core_clk skew | 60 ps in a partition, 120 ps across levels | 23.6 ps | 114.0 ps at the top and across levels | `make clocks`, `make clocks-flat` |
+| pclk insertion and skew | 380 ps, 60 ps | 134.1 ps, 6.1 ps | at most 209.7 ps; at most 13.9 ps across levels | `make clocks`, `make clocks-flat` |
+| SLVT share | <= 35% of cells | 10.1% | 13.7% | `make targets` |
 | Partition utilization | 60% (58 to 62) | 58.3% | | `make targets` |
 | Top channels | <= 12 um | | 11.95 um | `make targets` |
-| Static IR drop | 0.5% partition, 1.5% top | 0.42% | 2.71% on VDD (open) | sign-off ir |
+| Static IR drop | 0.5% partition, 1.5% top | 0.42% | not judged in run 014 yet; 2.71% on VDD with one source point a bump (run 013), before the bump pads (open) | sign-off ir |
 | Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7 | sign-off routing |
 | Throughput `bench_rx_gbps` | >= 506 | 507.4 | 507.4 | bench `+test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 86.7%, 100% (before the bench change; not yet judged since) | sign-off mutants |
-| Line and branch coverage | 90% | 99.7%, 99.5% | pass (run 013) | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | pass (run 014; survivors listed below) | sign-off mutants |
+| Line and branch coverage | 90% | 99.7%, 99.5% | pass (run 014) | sign-off coverage |
 | Cells, buffers and ties aside | 105,000 at the top | 58,679 | 105,560 (open) | sign-off size, synthesized netlist |
 
 ## What is closed and what is open
@@ -70,36 +75,49 @@ Closed, each by a run that passes:
   each written in a session of its own from an SDC without driving cells.
 - The partition's whole sign-off run, both modes and every corner (run 013): `SIGNOFF PASS`, 27
   checks passed, mutants 27 of 30 (90%) and 18 of 20 in control logic.
-- The top's routing: no router violation besides the notch pins, no wiring fault, LVS clean in
-  its sign-off run (run 013).
-- In the top's whole run so far: lock, design, structure, equiv, rtl, crossings (with the top's
-  synchronizers, handshakes and resets listed), bench, coverage, lvs, placement, grid, power,
-  gatesim, macros, parasitics and corners pass.
-- Equivalence of each level's routed netlist with its RTL (`make equiv`, 18 s and 22 s).
+- The top's whole sign-off run, both modes and every corner (run 014, layout of `2035fea`):
+  lock, design, structure, bench, coverage, equiv, rtl, gatesim, placement, mutants, lvs,
+  crossings (the top's synchronizers, handshakes and resets listed), grid, drc (938 windows),
+  parasitics, macros and corners pass; every hold check of both modes at every corner passes,
+  and so do the slews at the clock mux inputs and the port buffers.
+- The top's clock trees: core_clk insertion 556.9 ps and skew 114.0 ps at the top and across the
+  levels, the macros 60.3 ps and the boundary capture registers 49.8 ps ahead of the registers as
+  planned, pclk trees within 209.7 ps and 13.9 ps (`make clocks clocks-flat`).
+- The top's hold buffers (4.54% of cell area), SLVT share and channels (`make targets`).
+- Flat hold in func at SS, TT and FF and in shift at SS, and flat func setup (+3.1 ps), on the
+  layout of `18949d4` (`make flat`).
+- Each level's routed slack in its own flow and its router violations, held in CI by
+  `make routed` (the top's 5,924 notch violations listed).
+- Equivalence of each level's routed netlist with its RTL (`make equiv`; the top in 32 s).
 - Scan: 20 partition chains and 32 top chains of at most 1,000 flops (112 through the whole
-  top), each within one clock root and level (`make check`), none ending on a synchronizer's first stage (sign-off
-  crossings at both levels), and the scan shift simulation through every chain of both levels
-  (`make scan-shift`, in CI).
+  top), each within one clock root and level (`make check`), none ending on a synchronizer's
+  first stage (sign-off crossings at both levels), and the scan shift simulation through every
+  chain of both levels (`make scan-shift`, in CI).
 - Four-state simulation after reset on RTL and the routed netlists (`make fourstate`, in CI).
 - Early sign-off on both placed DEFs, the floorplan and scan check, the bump plan check.
-- The partition's own targets (hold buffers, clock insertion and skew, SLVT share, utilization)
-  and the top's SLVT share, channels and pclk trees at its own level.
 
 Open (the misses of checks stand in `signoff/pending` with their figures):
 
-- The top's whole sign-off run had not ended when these figures were written: drc, ir, routing,
-  mutants, clocks and the rest had no verdict yet. Its slack check fails on hold only: -26.1 ps
-  at SS (`rd1_req_blk[3]` and `rd0_req_free` into the read request registers, two endpoints at
-  each corner) and -103.6 ps in shift at SS (81 endpoints), with setup met (+1.1 ps). Its
-  electrical check fails on the slew at two clock root mux inputs (368.6 ps against 320) and on
-  two inputs without a port buffer (`desc1_ready`). All are listed in `signoff/pending`.
-- The top's IR drop on VDD is 2.71% against 1.5% at the top. The bump plan gives each bump one
-  source point; spreading each bump's points over the straps under its pad is the next step.
-- The top's hold buffers (9.00%), core_clk insertion (1,142.8 ps) and skew (478.4 ps), pclk3's
-  skew across the levels (108.7 ps), and flat timing across the levels in both modes at SS, TT
-  and FF (setup -119.8 ps at the outputs of ports 0 and 1, hold -94.4 ps in func and -173.5 ps
-  in shift). Flat timing's worst paths are at the ports of ports 0 and 1, where the top's own
-  timing gives at least +1.1 ps of setup and -26.1 ps of hold; the difference is not yet traced.
+- The top's whole run (run 014) failed slack on func setup at 65 fc credit outputs of ports 2
+  and 3 (-71.0 ps at SS, `fc3_cplh[1]`), which the routed shift repair's output hold buffers had
+  caused, and failed slack and electrical on the pending rows of run 013's misses, which its
+  layout no longer has (those rows are gone). Its exception audits, power, IR drop, routing and
+  clock checks had not reported when these figures were written.
+- The top's IR drop has not been judged with the bump pads (five source points a bump).
+- The top's mutant run passes its bars but leaves four survivors that need better tests: an
+  aligner end-of-packet lane condition stuck at 1 (`rxbuf_port_align.sv:148`), the credit export
+  counter's link reset (as in the partition), the read side's power-on clear of the crossing
+  buffer stuck inactive (`rxbuf_port_cdc_read.sv:65`), and bit 0 of the drop event's paid count
+  stuck at 0 (`rxbuf_port_cdc_event.sv:57`).
+- The top's shift output hold at port 3's fc credit outputs on the layout of `18949d4`: -45.6
+  ps at TT and -72.4 ps at FF in the layout tool's timing, read in sign-off's order; no sign-off
+  run has judged that layout yet. The routed shift repair leaves output hold alone, because the
+  buffers that it put there (layout of `2035fea`) cost those outputs 71 ps of func setup in
+  sign-off. Both need the shift clock's branch to port 3 matched on the routed layout.
+- Flat shift hold on the layout of `18949d4`: -35.8 ps at TT (the same fc outputs) and -61.8 ps
+  at FF (five synchronizer first stages inside port 3's partition, where the top's shift clock
+  reaches the partition's pclk pin ahead of its core_clk pin). 21 loaded drivers of the top have
+  no parasitics in flat timing and are not yet traced.
 - The top's synthesized netlist has 105,560 cells, buffers and ties aside, against the bar of
   105,000.
 - The partition's three surviving mutants: an nblk bit that no legal stream reaches, a clock
@@ -112,8 +130,8 @@ Open (the misses of checks stand in `signoff/pending` with their figures):
 - The framing interrupt check of the malformed run has a margin of one APB cycle.
 - The router counts 5,924 violations between the pins on the notch's edges and the notch, which
   it takes as an obstruction and cannot mend.
-- The sign-off DRC deck ran on 51 of the partition's 255 windows; a fault elsewhere would not be
-  seen.
+- The sign-off DRC deck ran on 51 of the partition's 255 windows and on 938 of the top's; a
+  fault elsewhere would not be seen.
 - Power and IR drop of the register files and payload macros rest on typical-only views and are
   estimates.
 - The header credits limit the rate of small TLPs (design review S1).
@@ -130,11 +148,12 @@ It builds both levels from RTL through synthesis, placement, clock trees, global
 routing, fill and GDS (the partition's LEF and one Liberty view a corner in between), runs
 `signoff run --only lock,design,bench,mutants,coverage` at each level, the early sign-off on
 each placed DEF, the floorplan check, the equivalence check of each level's routed netlist, the
-four-state and scan shift simulations, the own target checks and the planted faults that each
-own check must catch. `make` alone rebuilds every result from committed files into `build/`.
+four-state and scan shift simulations, the own target checks, the check of each level's routed
+slack and router violations (`make routed`), and the planted faults that each own check must
+catch. `make` alone rebuilds every result from committed files into `build/`.
 `make signoff` runs the whole sign-off of each level (recorded in `runs/signoff.csv`) and then
 the own checks: targets, clocks at each level and across them, flat timing in both modes at SS,
-TT and FF, and the scan shift simulation. `make model` runs the protocol models.
+TT and FF, the routed slack and router check, and the scan shift simulation. `make model` runs the protocol models.
 
 The own checks print one line a figure. A miss whose key stands in `signoff/pending` prints
 OPEN and does not fail the run; a listed key whose figure passes fails until its row goes.
