@@ -45,7 +45,7 @@ timing views, and flat timing (`make flat`) takes its netlist and parasitics ins
 
 | Target | Limit | rxbuf_port | rxbuf | Source |
 |---|---|---|---|---|
-| Setup slack, func | >= 0 | +35.0 ps (SS) | -71.0 ps at port 3's fc outputs in sign-off (`2035fea`, open); +3.1 ps in the layout tool and +3.1 ps flat (`18949d4`) | sign-off slack; layout tool; `make flat` |
+| Setup slack, func | >= 0 | +35.0 ps (SS) | -71.0 ps at the fc outputs of ports 2 and 3 in sign-off (`2035fea`, open); +3.1 ps in the layout tool and +3.1 ps flat (`18949d4`) | sign-off slack; layout tool; `make flat` |
 | Hold slack, every corner, both modes | >= 0 | +4.5 ps (func, FF) | all met in sign-off (`2035fea`); `18949d4`: func met, shift output hold at port 3's fc outputs -45.6 ps (TT) and -72.4 ps (FF) in the layout tool (open), flat shift -35.8 ps (TT) and -61.8 ps (FF) (open) | sign-off slack; layout tool; `make flat` |
 | DRC | 0 | 0 (deck on 51 of 255 windows) | 0 (deck on 938 of the die's windows, `2035fea`) | sign-off drc |
 | LVS | clean | pass | pass (`2035fea`) | sign-off lvs |
@@ -60,7 +60,7 @@ timing views, and flat timing (`make flat`) takes its netlist and parasitics ins
 | Partition utilization | 60% (58 to 62) | 58.3% | | `make targets` |
 | Top channels | <= 12 um | | 11.95 um | `make targets` |
 | Static IR drop | 0.5% partition, 1.5% top | 0.42% | not judged in run 014 yet; 2.71% on VDD with one source point a bump (run 013), before the bump pads (open) | sign-off ir |
-| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7 | sign-off routing |
+| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7 (sign-off routing had not reported in run 014) | sign-off routing; `make check` |
 | Throughput `bench_rx_gbps` | >= 506 | 507.4 | 507.4 | bench `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | pass (run 014; survivors listed below) | sign-off mutants |
 | Line and branch coverage | 90% | 99.7%, 99.5% | pass (run 014) | sign-off coverage |
