@@ -212,5 +212,22 @@ The same reading of the layout of 2035fea gave func SS hold +17.6 ps, as sign-of
 fc outputs thus need delay for shift hold that their func setup cannot give where the repair put
 it. Both rest on the shift clock's branch to port 3, which the distribution matches on estimated
 wires only (the pclk3 mux got one delay cell and ended 18.3 ps from its target); matching it on
-the routed layout is the next step. The two shift output hold misses stand in ``signoff/pending``
+the routed layout, timed one corner a session, is the next step (see below). The two shift output hold misses stand in ``signoff/pending``
 with these figures.
+
+Shift clock arrivals with both corners loaded
+---------------------------------------------
+
+Timed one corner a session on the layout of 18949d4 (its final extraction, then the shift SDC),
+the partitions' pclk pins see the shift clock ahead of their core_clk pins by 2, 16, 33 and 43
+ps at SS (ports 0 to 3) and by 36, 37, 52 and 70 ps at FF. A session with both corners loaded,
+as the flow's tree stage and routed shift repair use, reads port 3's lead on the routed layout
+before that repair as 231.4 ps at SS and 132.2 ps at FF, and port 2's as 104.2 and 64.0 ps.
+
+A trial matched the pclk branches again after routing from that two-corner reading: it put 8
+more delay cells before port 3's mux and 4 before port 2's, routed them, and the one-corner
+reading then showed port 3's pclk pin 218 ps and port 2's 99 ps behind their core_clk pins,
+with 1,839 shift hold buffers added by the repair that followed. It was dropped, and the layout
+of 18949d4 stands. The tree stage's match of the shift branches and the routed shift repair both
+need their readings from one-corner sessions; whether the -76.8 ps that the routed repair
+mended is real is not known.

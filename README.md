@@ -113,7 +113,10 @@ Open (the misses of checks stand in `signoff/pending` with their figures):
   ps at TT and -72.4 ps at FF in the layout tool's timing, read in sign-off's order; no sign-off
   run has judged that layout yet. The routed shift repair leaves output hold alone, because the
   buffers that it put there (layout of `2035fea`) cost those outputs 71 ps of func setup in
-  sign-off. Both need the shift clock's branch to port 3 matched on the routed layout.
+  sign-off. Both need the shift clock's branch to port 3 matched on the routed layout, timed
+  one corner a session: with both corners loaded, as the flow's tree stage and routed shift
+  repair time it, port 3's pclk pin reads 231 ps ahead of its core_clk pin at SS, against 43
+  ps with one corner (run 014).
 - Flat shift hold on the layout of `18949d4`: -35.8 ps at TT (the same fc outputs) and -61.8 ps
   at FF (five synchronizer first stages inside port 3's partition, where the top's shift clock
   reaches the partition's pclk pin ahead of its core_clk pin). 21 loaded drivers of the top have
