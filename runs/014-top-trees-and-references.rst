@@ -231,3 +231,11 @@ with 1,839 shift hold buffers added by the repair that followed. It was dropped,
 of 18949d4 stands. The tree stage's match of the shift branches and the routed shift repair both
 need their readings from one-corner sessions; whether the -76.8 ps that the routed repair
 mended is real is not known.
+
+Measured one corner a session on the routed layout, one delay cell of the shift branches
+(BUFx4) gives 48.9 ps at SS and 22.9 ps at FF, and the leads at SS and FF differ by 20 to 33
+ps for every port, since the pclk branch and the core tree scale unlike between the corners. No
+count of such cells brings port 3's pclk pin within 40 ps of its core_clk pin at both corners:
+one more cell leaves it 6.3 ps behind at SS and 46.8 ps ahead at FF, two leave it 55.2 ps behind
+and 23.9 ps ahead. The branch needs a finer delay step, or a pclk branch that scales with the
+core tree.
