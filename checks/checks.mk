@@ -102,6 +102,16 @@ clocks-fault:
 	@mkdir -p $(CASES_DIR)
 	$(call expect_failure,no_tree,no clock tree,$(call layout_env,rxbuf_port) DB=$(BUILD)/rxbuf_port/placed.odb $(RUN_LAYOUT) checks/clocks.tcl)
 
+# The routed partition with parasitics of its first net alone: every other loaded driver is
+# unannotated.
+$(CASES_DIR)/header_only.spef: $(BUILD)/rxbuf_port/final.spef
+	@mkdir -p $(CASES_DIR)
+	awk '{ print } /^\*END/ { exit }' $< > $@
+
+annotation-fault: $(CASES_DIR)/header_only.spef
+	$(call expect_failure,no_annotation,unannotated_drivers .* FAIL,$(call layout_env,rxbuf_port) \
+		DB=$(BUILD)/rxbuf_port/final.odb SPEF=$(CASES_DIR)/header_only.spef $(RUN_LAYOUT) checks/clocks.tcl)
+
 # Placed netlists without parasitics.
 flat-fault:
 	@mkdir -p $(CASES_DIR)
@@ -117,8 +127,8 @@ routed-fault:
 	$(call expect_failure,routed_bad_drc,routed.router_violations .* FAIL,python3 checks/routed.py rxbuf_port --reports tests/cases/routed_bad)
 
 own-checks-fault:
-	@status=0; for check in targets-fault clocks-fault flat-fault scan-fault routed-fault; do \
+	@status=0; for check in targets-fault clocks-fault annotation-fault flat-fault scan-fault routed-fault; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
-.PHONY: targets clocks flat clocks-flat routed own-checks targets-fault clocks-fault flat-fault routed-fault own-checks-fault
+.PHONY: targets clocks flat clocks-flat routed own-checks targets-fault clocks-fault flat-fault routed-fault annotation-fault own-checks-fault

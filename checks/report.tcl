@@ -57,6 +57,8 @@ proc figure_annotation {} {
     }
     set listed 0
     set loaded 0
+    set loaded_names {}
+    set open_pins 0
     foreach line [split $annotation "\n"] {
         if {![regexp {^ (\S+)$} $line -> name]} continue
         incr listed
@@ -64,15 +66,23 @@ proc figure_annotation {} {
         if {![llength $pin]} { set pin [get_ports -quiet $name] }
         if {![llength $pin]} { give_up "the parasitic annotation report names $name, which is not found" }
         set net [get_nets -quiet -of_objects $pin]
+        # An output pin that the netlist leaves open (an adder's unused carry or sum) has no net
+        # and no load; a net that cannot be found otherwise counts as loaded.
+        if {![llength $net] && [get_ports -quiet $name] eq "" && [[lindex $pin 0] net] eq "NULL"} {
+            incr open_pins
+            continue
+        }
         if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
             || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
             incr loaded
+            lappend loaded_names $name
         }
     }
     if {$listed != $bare + $partial} {
         give_up "the parasitic annotation report lists $listed drivers, against $bare and $partial counted"
     }
-    note "[expr {$listed - $loaded}] unannotated drivers have no load"
+    note "[expr {$listed - $loaded}] unannotated drivers have no load, $open_pins of them no net"
+    if {$loaded} { note "loaded unannotated drivers: [join [lrange $loaded_names 0 24] {, }]" }
     figure unannotated_drivers $loaded 0 [expr {$loaded == 0}]
 }
 

@@ -120,7 +120,7 @@ runs on the layout of commit 18949d4 (the last three gave the same verdicts on 2
     rxbuf_flat.func.SS.hold_slack_ps           17.6      >=0 PASS
     rxbuf_flat.shift.TT.hold_slack_ps         -35.8      >=0 OPEN
     rxbuf_flat.shift.FF.hold_slack_ps         -61.8      >=0 OPEN
-    rxbuf_flat.unannotated_drivers               21        0 OPEN
+    rxbuf_flat.unannotated_drivers                0        0 PASS
     rxbuf.routed.func.setup_slack_ps            2.7      >=0 PASS
     rxbuf.routed.func.hold_slack_ps             5.3      >=0 PASS
     rxbuf.routed.shift.hold_slack_ps            5.1      >=0 PASS
@@ -239,3 +239,15 @@ count of such cells brings port 3's pclk pin within 40 ps of its core_clk pin at
 one more cell leaves it 6.3 ps behind at SS and 46.8 ps ahead at FF, two leave it 55.2 ps behind
 and 23.9 ps ahead. The branch needs a finer delay step, or a pclk branch that scales with the
 core tree.
+
+Unannotated drivers in flat timing
+----------------------------------
+
+The 21 loaded drivers without parasitics that flat timing counted at the top were the open
+carry and sum outputs (CON, SN) of adders: the netlist leaves those pins without a net, and the
+check counted a pin without a net as loaded. It now counts a pin that the netlist leaves open
+with the drivers that have no load, and still counts a net that it cannot find as loaded. Flat
+timing of 18949d4 then annotates every loaded driver. The check is seen to fail on the routed
+partition read with the parasitics of its first net alone (``make annotation-fault``: 72,834
+loaded drivers unannotated).
+

@@ -85,7 +85,8 @@ Closed, each by a run that passes:
   planned, pclk trees within 209.7 ps and 13.9 ps (`make clocks clocks-flat`).
 - The top's hold buffers (4.54% of cell area), SLVT share and channels (`make targets`).
 - Flat hold in func at SS, TT and FF and in shift at SS, and flat func setup (+3.1 ps), on the
-  layout of `18949d4` (`make flat`).
+  layout of `18949d4` (`make flat`), with every loaded driver annotated: the 21 drivers that the
+  check had counted as unannotated were adders' open carry and sum outputs, which have no net.
 - Each level's routed slack in its own flow and its router violations, held in CI by
   `make routed` (the top's 5,924 notch violations listed).
 - Equivalence of each level's routed netlist with its RTL (`make equiv`; the top in 32 s).
@@ -119,8 +120,7 @@ Open (the misses of checks stand in `signoff/pending` with their figures):
   ps with one corner (run 014).
 - Flat shift hold on the layout of `18949d4`: -35.8 ps at TT (the same fc outputs) and -61.8 ps
   at FF (five synchronizer first stages inside port 3's partition, where the top's shift clock
-  reaches the partition's pclk pin ahead of its core_clk pin). 21 loaded drivers of the top have
-  no parasitics in flat timing and are not yet traced.
+  reaches the partition's pclk pin ahead of its core_clk pin).
 - The top's synthesized netlist has 105,560 cells, buffers and ties aside, against the bar of
   105,000.
 - The partition's three surviving mutants: an nblk bit that no legal stream reaches, a clock
