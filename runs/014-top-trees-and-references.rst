@@ -145,7 +145,8 @@ Whole sign-off run of the top
 
 ``signoff run -j 12 signoff/rxbuf.toml --record`` on the layout of commit 2035fea, both modes
 and every corner, alone on the machine but for short own checks (its sign-off process at up to
-30 GB, 35 GB in all while it cut the DRC windows). When this record was written:
+30 GB, 35 GB in all while it cut the DRC windows). It was stopped 3 h 18 min in, with these
+results:
 
 .. code-block:: text
 
@@ -190,30 +191,63 @@ condition stuck at 1 (``rxbuf_port_align.sv:148``), the credit export counter's 
 crossing buffer stuck inactive (``rxbuf_port_cdc_read.sv:65``) and bit 0 of the drop event's
 paid count stuck at 0 (``rxbuf_port_cdc_event.sv:57``). Each needs a better test.
 
-Its exception audits were still running 2 h 25 min in, and power, IR drop, routing, clocks and
-record had not reported.
+The run did not end. Its timing audits (the port facts behind the sdc, constrained and
+exceptions checks) run one mode at a time in one session each: the shift audit at SS had covered
+3,943 of the top's 5,688 ports after 1 h 45 min, inputs at about 8 a minute, and the func audit
+was still to come. At that rate the audits alone would have needed about 7 h more, past the end
+of the session, so the run was stopped; routing, power, ir, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record did not report, and it wrote no record. The partition's whole
+run, with a quarter of the ports and a fifth of the cells, took under an hour. A whole run of the
+top has to start at the beginning of a session and have the session to itself.
 
 The routed shift repair without the outputs (commit 18949d4)
 -----------------------------------------------------------
 
 Commit 18949d4 makes output hold false in the routed shift repair's session. The same repair
-then takes 50 buffers and ends at +5.0 ps of shift hold. No sign-off run has judged that layout
-yet. The layout tool's timing of it, read in sign-off's order (the final extraction, then the
-SDC, one corner a session; a probe outside the flow, not a sign-off check):
+then takes 50 buffers and ends at +5.0 ps of shift hold in the layout's own extraction.
+
+``signoff run -j 12 signoff/rxbuf.toml --only slack,electrical,ir,routing,clocks,power`` on that
+layout, alone on the machine, stopped 1 h 24 min in when it too began the timing audits, which
+its clocks check waits for:
 
 .. code-block:: text
 
-    func  SS: setup +3.1 ps, hold +17.6 ps; port 3's fc outputs +121.5 ps of setup
-    shift SS: hold +3.9 ps (fc3_npd[4])
-    shift TT: hold -45.6 ps (fc3_npd[4], fc3_ph[1], fc3_ph[5])
-    shift FF: hold -72.4 ps (fc3_npd[4], fc3_cpld[1], fc3_ph[5])
+    PASS  power        8 of 8 items passed, 3118 s
+    PASS  electrical   13 of 13 items passed, 4336 s
+    FAIL  slack        45 of 47 items passed, 4337 s
+            fail pending/output_hold/shift/TT: nothing fails under the pending row rxbuf:slack:output_hold/shift/TT: remove the row
+            fail pending/output_hold/shift/FF: nothing fails under the pending row rxbuf:slack:output_hold/shift/FF: remove the row
 
-The same reading of the layout of 2035fea gave func SS hold +17.6 ps, as sign-off did. Port 3's
-fc outputs thus need delay for shift hold that their func setup cannot give where the repair put
-it. Both rest on the shift clock's branch to port 3, which the distribution matches on estimated
-wires only (the pclk3 mux got one delay cell and ended 18.3 ps from its target); matching it on
-the routed layout, timed one corner a session, is the next step (see below). The two shift output hold misses stand in ``signoff/pending``
-with these figures.
+Its VDD analysis had ended before the ir check reported: 2.62% of drop (18.4 mV worst, 1.59 mV
+on average) against 1.5%, with five source points a bump (2.71% with one in run 013). The worst
+nodes are those where each partition's current enters the top's grid, one node a partition; the
+top's own cells see at most 10.4 mV (1.49%). How the analysis places a hardened block's current
+is not yet traced. Routing, clocks and ir did not report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Output hold WNS
+   * - func, SS / TT / FF
+     - +13.1 / +149.8 / +223.6 ps
+     - +17.6 / +10.5 / +5.1 ps
+     - met
+   * - shift, SS / TT / FF
+     - met (over 2.8 ns)
+     - +6.3 / +6.4 / +3.0 ps
+     - +101.7 / +60.1 / +9.2 ps
+
+Every setup and hold check is met; the two rows that listed port 3's shift output hold fail only
+because nothing fails under them, and are gone. Those rows had come from the layout tool's
+timing of the final layout read in sign-off's order (-45.6 ps at TT, -72.4 ps at FF on
+``fc3_npd[4]``), which sign-off does not bear out (+60.1 and +9.2 ps): in the layout tool the
+SDC's helper picks the port delays' reference register by its own reading of the mean arrival,
+and for the shift clock it picked another register than sign-off. The same holds for flat
+timing's -35.8 ps at TT on those outputs. Func setup at port 3's fc outputs is back at +121.5 ps
+in the layout tool and met in sign-off.
 
 Shift clock arrivals with both corners loaded
 ---------------------------------------------

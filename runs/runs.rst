@@ -8,8 +8,8 @@ DRC count come with routing. From run 009 on, routed slacks are those of the who
 (partition) or of the layout's own extraction (top), with propagated clocks, and the overflow
 is in tracks at the end of global routing. Run 013's top slacks come from the timing reports of
 its sign-off run, and its DRC is the router's count. Run 014's first top row is its sign-off
-run's (the deck's DRC and the router's count); its second comes from the layout tool's timing
-read in sign-off's order (parasitics, then the SDC, one corner a session).
+run's (the deck's DRC and the router's count); its second from the sign-off run of that
+layout's slack, electrical and power checks (the router's count).
 
 .. list-table::
    :header-rows: 1
@@ -178,10 +178,10 @@ read in sign-off's order (parasitics, then the SDC, one corner a session).
      - 214,669
    * - 014
      - rxbuf
-     - routed, shift repair without outputs (commit 18949d4), layout tool
-     - 3.1
+     - routed, shift repair without outputs (commit 18949d4), sign-off slack
+     - 13.1
      - 0
-     - -72.4
+     - 3.0
      - 16
      - 5,924 (router)
      - 214,673

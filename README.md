@@ -19,14 +19,15 @@ The pictures are the routed layouts of run 010 (partition) and of commit `18949d
 
 **Status: the partition is signed off, the top is not.** Both levels are routed to GDS at full
 size. The partition's whole sign-off run in both modes and every corner ends in `SIGNOFF PASS`
-(run 013). The top's whole run in both modes and every corner is under way on the layout of
-commit `2035fea` (run 014): when these figures were written it had passed 17 checks, listed its
-size, and failed two (slack, electrical), and its exception audits, power, IR drop, routing and
-clock checks had not reported. Its one real timing miss is func setup at the credit outputs of
-ports 2 and 3 (-71.0 ps at SS), which the routed shift repair had caused; commit `18949d4`
-leaves the outputs out of that repair, which restores them in the layout tool's own timing
-(+121.5 ps) and opens their shift output hold instead (-45.6 ps at TT, -72.4 ps at FF, in that
-tool's timing, not yet in a sign-off run). The top's clock trees, hold buffers, input hold,
+(run 013). No whole run of the top has ended: run 014's, on the layout of commit `2035fea`,
+passed 17 checks, listed its size and failed two (slack, electrical) before it was stopped 3 h
+18 min in, because its timing audits, which take the top's 5,688 ports one at a time, would have
+needed about 7 h more. On the layout of commit `18949d4`, which differs from it only in the
+routed shift repair, sign-off's slack, electrical and power checks then ran (run 014): every
+setup and hold check is met in both modes at every corner (setup +13.1 ps at SS, hold +3.0 ps at
+the least), the slews and port buffers pass, and slack failed only on two pending rows under
+which nothing fails, which are gone. Its VDD analysis reads 2.62% of drop against 1.5% at the
+nodes where the partitions' current enters. The top's clock trees, hold buffers, input hold,
 clock mux slews and port buffers, which run 013 left open, now pass.
 
 **RTL freeze.** The RTL is frozen at commit `e5435a7`, the last commit that changed `rtl/`. The
@@ -36,21 +37,22 @@ a report, a review or a failing test, given in its commit message.
 ## Targets and results
 
 The partition's figures come from its layout of run 010 and its whole run of run 013. The top's
-come from two layouts built at eight threads from the same placed netlist (run 014): sign-off's
-figures from its whole run on the layout of commit `2035fea`, and the own checks and the layout
-tool's figures from the layout of commit `18949d4`, which differs from it only in the routed
-shift repair (50 hold buffers in place of 237). Timing is at the slow corner (SS) for setup and
-at every corner for hold, with 5% OCV and extracted wires; at the top the partition is its
-timing views, and flat timing (`make flat`) takes its netlist and parasitics instead.
+come from its layout of commit `18949d4` (run 014), built at eight threads: sign-off's slack,
+electrical and power checks, the own checks, and the layout tool's own figures; DRC,
+LVS, coverage and mutants come from the stopped whole run on the layout of `2035fea`, which
+differs from it only in the routed shift repair (237 hold buffers in place of 50). Timing is at
+the slow corner (SS) for setup and at every corner for hold, with 5% OCV and extracted wires; at
+the top the partition is its timing views, and flat timing (`make flat`) takes its netlist and
+parasitics instead.
 
 | Target | Limit | rxbuf_port | rxbuf | Source |
 |---|---|---|---|---|
-| Setup slack, func | >= 0 | +35.0 ps (SS) | -71.0 ps at the fc outputs of ports 2 and 3 in sign-off (`2035fea`, open); +3.1 ps in the layout tool and +3.1 ps flat (`18949d4`) | sign-off slack; layout tool; `make flat` |
-| Hold slack, every corner, both modes | >= 0 | +4.5 ps (func, FF) | all met in sign-off (`2035fea`); `18949d4`: func met, shift output hold at port 3's fc outputs -45.6 ps (TT) and -72.4 ps (FF) in the layout tool (open), flat shift -35.8 ps (TT) and -61.8 ps (FF) (open) | sign-off slack; layout tool; `make flat` |
+| Setup slack, func | >= 0 | +35.0 ps (SS) | +13.1 ps (SS); +3.1 ps flat | sign-off slack; `make flat` |
+| Hold slack, every corner, both modes | >= 0 | +4.5 ps (func, FF) | +3.0 ps (shift, FF); flat: func met, shift -35.8 ps (TT) and -61.8 ps (FF) (open) | sign-off slack; `make flat` |
 | DRC | 0 | 0 (deck on 51 of 255 windows) | 0 (deck on 938 of the die's windows, `2035fea`) | sign-off drc |
 | LVS | clean | pass | pass (`2035fea`) | sign-off lvs |
 | Router violations | 0 | 0 | 5,924, all between the notch pins and the notch (open) | `make routed` |
-| Slew at every pin | 320 ps at SS | met | met (`2035fea`; 368.6 ps at two clock mux inputs before) | sign-off electrical |
+| Slew at every pin | 320 ps at SS | met | met (368.6 ps at two clock mux inputs in run 013) | sign-off electrical |
 | Hold buffers per level | < 6% of cell area | 1.71% | 4.54% | `make targets` |
 | core_clk insertion, own level | 300 ps partition (budget) | 236.6 ps | 556.9 ps at the top's registers, 266.8 to 297.4 ps at the partition pins | `make clocks` |
 | core_clk insertion across levels | <= 650 ps | | 556.9 ps | `make clocks-flat` |
@@ -59,11 +61,11 @@ timing views, and flat timing (`make flat`) takes its netlist and parasitics ins
 | SLVT share | <= 35% of cells | 10.1% | 13.7% | `make targets` |
 | Partition utilization | 60% (58 to 62) | 58.3% | | `make targets` |
 | Top channels | <= 12 um | | 11.95 um | `make targets` |
-| Static IR drop | 0.5% partition, 1.5% top | 0.42% | not judged in run 014 yet; 2.71% on VDD with one source point a bump (run 013), before the bump pads (open) | sign-off ir |
-| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7 (sign-off routing had not reported in run 014) | sign-off routing; `make check` |
+| Static IR drop | 0.5% partition, 1.5% top | 0.42% | 2.62% on VDD (18.4 mV) at the partitions' nodes, at most 1.49% at the top's own cells, in sign-off's VDD analysis before its ir check reported (open) | sign-off ir |
+| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7 (sign-off routing has not judged the top) | sign-off routing; `make check` |
 | Throughput `bench_rx_gbps` | >= 506 | 507.4 | 507.4 | bench `+test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | pass (run 014; survivors listed below) | sign-off mutants |
-| Line and branch coverage | 90% | 99.7%, 99.5% | pass (run 014) | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | pass (`2035fea`; survivors listed below) | sign-off mutants |
+| Line and branch coverage | 90% | 99.7%, 99.5% | pass (`2035fea`) | sign-off coverage |
 | Cells, buffers and ties aside | 105,000 at the top | 58,679 | 105,560 (open) | sign-off size, synthesized netlist |
 
 ## What is closed and what is open
@@ -75,11 +77,14 @@ Closed, each by a run that passes:
   each written in a session of its own from an SDC without driving cells.
 - The partition's whole sign-off run, both modes and every corner (run 013): `SIGNOFF PASS`, 27
   checks passed, mutants 27 of 30 (90%) and 18 of 20 in control logic.
-- The top's whole sign-off run, both modes and every corner (run 014, layout of `2035fea`):
-  lock, design, structure, bench, coverage, equiv, rtl, gatesim, placement, mutants, lvs,
-  crossings (the top's synchronizers, handshakes and resets listed), grid, drc (938 windows),
-  parasitics, macros and corners pass; every hold check of both modes at every corner passes,
-  and so do the slews at the clock mux inputs and the port buffers.
+- The top's timing in sign-off, both modes at SS, TT and FF, on the layout of `18949d4` (run
+  014): setup +13.1 ps (func, SS), hold +3.0 ps at the least (shift, FF), shift output hold
+  +9.2 ps at FF; electrical (slews, loads, port buffers) and power pass. The two rows that had
+  listed its shift output hold are gone, since sign-off finds it met.
+- In the top's whole sign-off run, both modes and every corner (run 014, layout of `2035fea`,
+  stopped before its end): lock, design, structure, bench, coverage, equiv, rtl, gatesim,
+  placement, mutants, lvs, crossings (the top's synchronizers, handshakes and resets listed),
+  grid, drc (938 windows), parasitics, macros and corners pass.
 - The top's clock trees: core_clk insertion 556.9 ps and skew 114.0 ps at the top and across the
   levels, the macros 60.3 ps and the boundary capture registers 49.8 ps ahead of the registers as
   planned, pclk trees within 209.7 ps and 13.9 ps (`make clocks clocks-flat`).
@@ -99,28 +104,30 @@ Closed, each by a run that passes:
 
 Open (the misses of checks stand in `signoff/pending` with their figures):
 
-- The top's whole run (run 014) failed slack on func setup at 65 fc credit outputs of ports 2
-  and 3 (-71.0 ps at SS, `fc3_cplh[1]`), which the routed shift repair's output hold buffers had
-  caused, and failed slack and electrical on the pending rows of run 013's misses, which its
-  layout no longer has (those rows are gone). Its exception audits, power, IR drop, routing and
-  clock checks had not reported when these figures were written.
-- The top's IR drop has not been judged with the bump pads (five source points a bump).
+- No whole run of the top has ended. Run 014's was stopped after 3 h 18 min: its timing audits
+  covered inputs at about 8 ports a minute, and the top has 5,688 ports in each of two modes, so
+  at that rate a whole run needs longer than a session. Its sdc, constrained, exceptions,
+  routing, ir, clocks, levels, goals, faults and record checks have not judged the top. Its
+  slack check failed func setup at 65 fc credit outputs of ports 2 and 3 (-71.0 ps at SS), which
+  the routed shift repair's output hold buffers had caused and which `18949d4` removes.
+- The top's IR drop: sign-off's VDD analysis of the layout of `18949d4`, with five source points
+  a bump, reads 2.62% (18.4 mV) against 1.5%, at the node where each partition's current enters
+  (2.71% with one point a bump in run 013); the top's own cells see at most 1.49%. Its ir check
+  has not reported, and how the analysis places a hardened block's current is not yet traced.
 - The top's mutant run passes its bars but leaves four survivors that need better tests: an
   aligner end-of-packet lane condition stuck at 1 (`rxbuf_port_align.sv:148`), the credit export
   counter's link reset (as in the partition), the read side's power-on clear of the crossing
   buffer stuck inactive (`rxbuf_port_cdc_read.sv:65`), and bit 0 of the drop event's paid count
   stuck at 0 (`rxbuf_port_cdc_event.sv:57`).
-- The top's shift output hold at port 3's fc credit outputs on the layout of `18949d4`: -45.6
-  ps at TT and -72.4 ps at FF in the layout tool's timing, read in sign-off's order; no sign-off
-  run has judged that layout yet. The routed shift repair leaves output hold alone, because the
-  buffers that it put there (layout of `2035fea`) cost those outputs 71 ps of func setup in
-  sign-off. Both need the shift clock's branch to port 3 matched on the routed layout, timed
-  one corner a session: with both corners loaded, as the flow's tree stage and routed shift
-  repair time it, port 3's pclk pin reads 231 ps ahead of its core_clk pin at SS, against 43
-  ps with one corner (run 014).
-- Flat shift hold on the layout of `18949d4`: -35.8 ps at TT (the same fc outputs) and -61.8 ps
-  at FF (five synchronizer first stages inside port 3's partition, where the top's shift clock
-  reaches the partition's pclk pin ahead of its core_clk pin).
+- Flat shift hold on the layout of `18949d4`: -35.8 ps at TT on port 3's fc outputs, which
+  sign-off's timing of the top gives +60.1 ps, so flat timing's port budgets (whose reference
+  register the layout tool picks) are not yet held to sign-off's; and -61.8 ps at FF on five
+  synchronizer first stages inside port 3's partition, where the top's shift clock reaches the
+  partition's pclk pin up to 70 ps ahead of its core_clk pin. The shift branches need matching
+  on the routed layout, timed one corner a session: with both corners loaded, as the flow's
+  tree stage and routed shift repair time it, port 3's pclk pin reads 231 ps ahead at SS,
+  against 43 ps with one corner, and one delay cell (48.9 ps at SS, 22.9 ps at FF) is too
+  coarse to bring it within 40 ps at both corners (run 014).
 - The top's synthesized netlist has 105,560 cells, buffers and ties aside, against the bar of
   105,000.
 - The partition's three surviving mutants: an nblk bit that no legal stream reaches, a clock
