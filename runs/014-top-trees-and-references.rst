@@ -285,3 +285,15 @@ timing of 18949d4 then annotates every loaded driver. The check is seen to fail 
 partition read with the parasitics of its first net alone (``make annotation-fault``: 72,834
 loaded drivers unannotated).
 
+IR drop of the layout of 18949d4
+--------------------------------
+
+``signoff run -j 12 signoff/rxbuf.toml --only ir`` on that layout:
+
+.. code-block:: text
+
+    FAIL  ir           0 of 2 items passed, 1916 s
+            fail drop/VDD: 2.6244 % (at most 1.5), 18.4 mV at u_port1 (262.953, 83.517)
+            fail drop/VSS: 2.7671 % (at most 1.5), 19.4 mV at u_port1 (262.953, 83.133)
+
+Both misses stand in ``signoff/pending``.

@@ -61,7 +61,7 @@ parasitics instead.
 | SLVT share | <= 35% of cells | 10.1% | 13.7% | `make targets` |
 | Partition utilization | 60% (58 to 62) | 58.3% | | `make targets` |
 | Top channels | <= 12 um | | 11.95 um | `make targets` |
-| Static IR drop | 0.5% partition, 1.5% top | 0.42% | 2.62% on VDD (18.4 mV) at the partitions' nodes, at most 1.49% at the top's own cells, in sign-off's VDD analysis before its ir check reported (open) | sign-off ir |
+| Static IR drop | 0.5% partition, 1.5% top | 0.42% | 2.62% on VDD (18.4 mV) at the partitions' nodes, at most 1.49% at the top's own cells, in sign-off's ir check; VSS 2.77% (open) | sign-off ir |
 | Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7 (sign-off routing has not judged the top) | sign-off routing; `make check` |
 | Throughput `bench_rx_gbps` | >= 506 | 507.4 | 507.4 | bench `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | pass (`2035fea`; survivors listed below) | sign-off mutants |
@@ -113,7 +113,8 @@ Open (the misses of checks stand in `signoff/pending` with their figures):
 - The top's IR drop: sign-off's VDD analysis of the layout of `18949d4`, with five source points
   a bump, reads 2.62% (18.4 mV) against 1.5%, at the node where each partition's current enters
   (2.71% with one point a bump in run 013); the top's own cells see at most 1.49%. Its ir check
-  has not reported, and how the analysis places a hardened block's current is not yet traced.
+  (`--only ir`, run 014) fails both rails: VDD 2.62%, VSS 2.77% (19.4 mV), both at u_port1's
+  node. How the analysis places a hardened block's current is not yet traced.
 - The top's mutant run passes its bars but leaves four survivors that need better tests: an
   aligner end-of-packet lane condition stuck at 1 (`rxbuf_port_align.sv:148`), the credit export
   counter's link reset (as in the partition), the read side's power-on clear of the crossing
