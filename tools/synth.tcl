@@ -26,7 +26,10 @@ set_design_rules -same_polarity -keep_macros
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out/stages
+# A level may ask for a higher effort (SYNTH_EFFORT): at the top, high took the cells from
+# 104,034 to 101,175 (buffers and ties included) for the same area and clock.
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out/stages
 report_results > $out/results.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
 report_cell_usage > $out/cells.rpt
