@@ -2,8 +2,12 @@
 export SETUP_MARGIN      = 10
 export HOLD_MARGIN       = 5
 # The routed core and link trees differed by up to 34 ps from their estimate in shift, where
-# one clock reaches both (fc_ready to its synchronizer missed hold by 28 ps at FF).
-export SHIFT_CROSSING_MARGIN = 40
+# one clock reaches both (fc_ready to its synchronizer missed hold by 28 ps at FF). At the top,
+# the shift clock reaches a copy's pclk pin 20 to 42 ps (SS) and 43 to 70 ps (FF) before its
+# core_clk pin (flat timing of commit 73ab065), which the partition's own timing, with one clock
+# at both pins, does not see: with 40 ps here the Gray pointers' first stages of ports 2 and 3
+# missed hold in flat shift timing by up to 57.7 ps at FF. 120 ps covers both.
+export SHIFT_CROSSING_MARGIN = 120
 
 # ROUTING
 export MIN_CLOCK_LAYER     = M4
