@@ -47,6 +47,8 @@ rxbuf_GDS             := $(BUILD)/rxbuf_port/final.gds
 rxbuf_BLACKBOXES      := rxbuf_port
 # The top's shift paths are repaired for hold again once routed (flow/shift_eco.tcl).
 rxbuf_SHIFT_ECO       := 1
+# The top is synthesized at high effort, which met its clock with 2.8% fewer cells.
+rxbuf_SYNTH_EFFORT    := high
 
 # CONTENT STAMPS
 # A stage is redone only when the content of its inputs changes: each stamp holds the sums of
@@ -84,12 +86,13 @@ gds: $(1)-gds
 
 # SYNTHESIS
 $(BUILD)/$(1)/synth.stamp: $(RTL_FILES) constraints/$(1).func.sdc tools/synth.tcl $($(1)_MACRO_LIBS) FORCE
-	$$(call stamp,$$@,$$(filter-out FORCE,$$^),SLOTS=$(SLOTS) $(SS_LIBS) $(SYNTH_VERSION))
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),SLOTS=$(SLOTS) $(SS_LIBS) $(SYNTH_VERSION) $($(1)_SYNTH_EFFORT))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "$(1): synthesis, log in $(BUILD)/$(1)/synth/synth.log"
 	@env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_NETLIST=$$@ SLOTS=$(SLOTS) THREADS=$(THREADS) \
+		SYNTH_EFFORT=$($(1)_SYNTH_EFFORT) \
 		SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/$(1).func.sdc SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
 		SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS)" \
 		$(RUN_SYNTH) > $(BUILD)/$(1)/synth/synth.log 2>&1
@@ -128,7 +131,7 @@ $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/cts.v $(BUILD)/$(1)/cts.odb &: $(BUILD)/$(1)
 
 # GLOBAL ROUTE
 $(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.def constraints/$(1).func.sdc flow/groute.tcl \
-		flow/$(1)/config.mk flow/$(1)/route.mk flow/corners.tcl $(FLOW_COMMON) FORCE
+		flow/$(1)/config.mk flow/$(1)/route.mk $(wildcard flow/$(1)/groute_eco.tcl) flow/corners.tcl $(FLOW_COMMON) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TECH_LEF) $(SC_LEFS) $(SS_LIBS) $(FF_LIBS) $(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/groute.def $(BUILD)/$(1)/groute.v &: $(BUILD)/$(1)/groute.stamp
@@ -145,7 +148,8 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUIL
 	@echo "$(1): detailed route, log in $(BUILD)/$(1)/logs/route.log"
 	@$(call layout_env,$(1)) SETTINGS="$(call late_settings,$(1))" $(RUN_LAYOUT) flow/route.tcl > $(BUILD)/$(1)/logs/route.log 2>&1
 	$(if $($(1)_SHIFT_ECO),@echo "$(1): shift hold on the routed layout (log in $(BUILD)/$(1)/logs/shift_eco.log)")
-	$(if $($(1)_SHIFT_ECO),@$(call layout_env,$(1)) SETTINGS="$(call late_settings,$(1))" SDC=constraints/$(1).shift.sdc $(RUN_LAYOUT) flow/shift_eco.tcl > $(BUILD)/$(1)/logs/shift_eco.log 2>&1)
+	$(if $($(1)_SHIFT_ECO),@$(call layout_env,$(1)) SETTINGS="$(call late_settings,$(1))" SDC=constraints/$(1).shift.sdc \
+		FUNC_SDC=constraints/$(1).func.sdc $(RUN_LAYOUT) flow/shift_eco.tcl > $(BUILD)/$(1)/logs/shift_eco.log 2>&1)
 
 # GDS
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $($(1)_GDS)

@@ -23,6 +23,10 @@ reread_port_references read_layout_sdc $::env(SDC) {estimate_parasitics -global_
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# A level with edits of its own makes them here, ahead of the legalization.
+set edits flow/$::env(LEVEL)/groute_eco.tcl
+if {[file exists $edits]} { source $edits }
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion

@@ -15,20 +15,54 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# The SDC picks its port delays' reference registers on the extracted wires.
+# BOTH MODES
+# The session times func at the slow and fast corners beside shift, so that the hold repair of
+# shift keeps func setup: timed in shift alone, with a hold margin of 12 ps, its buffers on the
+# descriptor ready inputs cost them 68.6 ps of func setup at SS. The SDCs pick their port delays'
+# reference registers on the extracted wires.
 extract_routed $rules
 set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat $::env(LIBS) $::env(MACRO_LIBS)]
+define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The outputs' hold in shift is left out: their buffers sit on the func paths of the credit
-# outputs, which this session does not time, and with them the fc outputs of port 3 missed func
-# setup at sign-off by 71 ps.
+# The outputs' hold in shift is left out: the layout tool counts an output's hold from its
+# reference register's late clock arrival, sign-off from the early one, about 100 ps apart, so
+# the repair would spend the fc outputs' func setup on buffers that sign-off does not ask for.
+# The outputs that sign-off finds short get delay cells below (OUTPUT HOLD).
 set_false_path -hold -to [all_outputs]
 
 remove_fillers
 repair_routed $rules $::env(ROUTED_SETUP_MARGIN) $::env(SHIFT_ROUTED_HOLD_MARGIN)
 note_hold_scenes "shift routed: slow fast"
+
+# OUTPUT HOLD
+# Since this session leaves the outputs' hold alone, outputs that sign-off finds short of hold in
+# shift (SHIFT_HOLD_OUTPUTS) get one delay cell each (SHIFT_HOLD_OUTPUT_CELL) in front of the
+# port, placed and routed as an edit of the routed layout. A pattern that names no output stops
+# the stage.
+if {[info exists ::env(SHIFT_HOLD_OUTPUTS)] && $::env(SHIFT_HOLD_OUTPUTS) ne ""} {
+    follow_edits
+    set delayed 0
+    foreach pattern $::env(SHIFT_HOLD_OUTPUTS) {
+        set ports [get_ports -quiet $pattern]
+        if {![llength $ports]} { error "output hold: $pattern names no output" }
+        foreach port $ports {
+            if {[get_property $port direction] ne "output"} { error "output hold: [get_full_name $port] is no output" }
+            set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+            insert_buffer -buffer_cell $::env(SHIFT_HOLD_OUTPUT_CELL) -net [$net getName] \
+                -buffer_name output_hold -net_name output_hold
+            incr delayed
+        }
+    }
+    set result [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+    puts "output hold: $delayed outputs get a $::env(SHIFT_HOLD_OUTPUT_CELL): $result"
+}
 
 # GRID REPAIR
 # Where a core M7 strap begins on the M6 strap just above a partition, the grid generator leaves
@@ -81,6 +115,39 @@ check_placement
 check_routed_wiring
 save_stage final
 
+# FINAL REPORTS
+# The reports of both modes, each on its own scenes, replace the route stage's func report.
+proc report_mode {name mode} {
+    set_mode $mode
+    set where [list -scenes [get_scenes -modes $mode]]
+    set reports $::env(BUILD_DIR)/reports
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 {*}$where > $reports/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 {*}$where > $reports/$name.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$name.drv.rpt
+    set summary [open $reports/$name.summary w]
+    foreach clock [all_clocks] {
+        set group [get_name $clock]
+        foreach path [find_timing_paths -path_group $group -group_path_count 1 -sort_by_slack {*}$where] {
+            puts $summary "wns_$group [format %.1f [sta::time_sta_ui [$path slack]]]"
+        }
+    }
+    foreach {key delay} {wns max hold_wns min} {
+        set worst ""
+        set total 0.0
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -sort_by_slack {*}$where] {
+            set slack [sta::time_sta_ui [$path slack]]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+            if {$slack < 0} { set total [expr {$total + $slack}] }
+        }
+        if {$worst eq ""} { error "report_mode: no $delay path in mode $mode" }
+        puts $summary "$key [format %.1f $worst]"
+        puts $summary "[string map {wns tns} $key] [format %.1f $total]"
+    }
+    puts $summary "area [format %.1f [sta::area_sta_ui [rsz::design_area]]]"
+    close $summary
+}
+
 extract_routed $rules
 write_spef $::env(BUILD_DIR)/final.spef
-report_stage final_shift
+report_mode final func
+report_mode final_shift shift

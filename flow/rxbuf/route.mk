@@ -5,6 +5,13 @@ export MACRO_CLOCK_OFFSET  = 60
 export CAPTURE_CLOCK_OFFSET = 50
 export CLOCK_SLEW          = 55
 
+# GLOBAL ROUTE EDITS (flow/rxbuf/groute_eco.tcl)
+export SELECT_MAX_SLEW     = 200
+export SELECT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
+export SKEW_ECO_TARGET     = 100
+export SKEW_ECO_ROUNDS     = 3
+export SKEW_DELAY_CELL     = BUFx2_ASAP7_75t_R
+
 # ROUTING
 export MIN_CLOCK_LAYER     = M4
 export ROUTING_ADJUSTMENT  = 0.10
@@ -13,8 +20,15 @@ export ROUTED_SETUP_MARGIN = 0
 # tracks, so its detailed routing is cut at four iterations a start.
 export ROUTE_END_ITER      = 4
 export ROUTED_HOLD_MARGIN  = 2
-# Shift hold is repaired again on the routed layout (flow/shift_eco.tcl).
-export SHIFT_ROUTED_HOLD_MARGIN = 5
+# Shift hold is repaired again on the routed layout (flow/shift_eco.tcl). Sign-off found an
+# input 1.0 ps short of hold at FF (rd1_req_dcred[2], commit 73ab065) that this repair had met
+# at +5.2 ps on the layout tool's extraction, so its margin is 8 ps.
+export SHIFT_ROUTED_HOLD_MARGIN = 8
+# The repair above leaves the outputs alone. Sign-off found port 0's fc outputs 5.0 ps short of
+# hold to +16.6 ps in shift at FF (commit 73ab065), with 181 ps of func setup at SS or more, and
+# the other ports' fc outputs at +11.6 ps or more: port 0's get a delay cell each.
+export SHIFT_HOLD_OUTPUTS     = fc0_*
+export SHIFT_HOLD_OUTPUT_CELL = HB1xp67_ASAP7_75t_R
 # Most of the west arm is empty. Decap cells fill it first, because one-site fillers gave 4.8
 # million instances there, and sign-off grew to 43 GB on that layout before the machine stopped it.
 export FILL_CELLS          = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
