@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """The routed layout of a level as its own flow reports it.
 
-The route stage's final report (func) and, where the level repairs shift hold on the routed
-layout, that stage's report (shift) give the worst setup and hold slack; the router's report
-of detailed routing gives its violations. Each prints one line: key, figure, limit, verdict.
-A miss whose key stands in the pending list prints OPEN; a listed key whose figure passes
-fails until its row goes. A report that is missing or that cannot be read fails the check.
+The last routed stage's final reports give the worst setup and hold slack: func from the route
+stage, or from the routed shift stage where the level has one, which times both modes, and
+shift from that stage; the router's report of detailed routing gives its violations. Each
+prints one line: key, figure, limit, verdict. A miss whose key stands in the pending list
+prints OPEN; a listed key whose figure passes fails until its row goes. A report that is
+missing or that cannot be read fails the check.
 """
 import argparse
 import os
@@ -95,7 +96,7 @@ def main():
         print(f"NOTE {error}")
         return 1
     if args.shift:
-        print("NOTE the func slacks are the route stage's final report; the routed shift repair comes after it")
+        print("NOTE func and shift slacks both come from the routed shift stage, which times both modes")
     return 1 if failures else 0
 
 

@@ -64,6 +64,119 @@ if {[info exists ::env(SHIFT_HOLD_OUTPUTS)] && $::env(SHIFT_HOLD_OUTPUTS) ne ""}
     puts "output hold: $delayed outputs get a $::env(SHIFT_HOLD_OUTPUT_CELL): $result"
 }
 
+# SIGN-OFF EDITS
+# Edits of the routed layout for what sign-off found on it, placed and routed together:
+# - Port buffers. The repairs after the tree folded the buffers of desc0_ready[0] and
+#   desc1_ready[2] into the gates behind them, which sign-off's electrical check refuses (commit
+#   f4dea09). Each data input that reaches a cell other than a buffer, an inverter or a block gets
+#   a buffer after its pin again.
+# - Clock mux selects. scan_mode reaches each root mux's select from where it enters the core.
+#   On the core root an INVx1 drove it over some 170 um, and sign-off found 547.3 ps of slew at
+#   the mux's B2 pin and 529.3 ps at its select inverter at SS (commit f4dea09), against 320. The
+#   timer of the layout tool leaves this net, held by case analysis, without slews, so no repair
+#   sees it. A select whose driver stands over SELECT_MAX_WIRE um from its mux has the driver
+#   sized to SELECT_DRIVER_SIZE and a buffer halfway to the mux, which drives the mux alone.
+# - Port hold in shift. The layout tool times a port's hold against one reference register for
+#   every corner, sign-off against the register nearest the mean arrival at each corner, so the
+#   repair above met hold where sign-off found inputs and outputs up to 18 ps short. The ends
+#   that sign-off found short get the delay cells of SHIFT_HOLD_ENDS (written by
+#   flow/hold_ends.py from that run), in front of the register pin or the output port.
+proc pin_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set block [ord::get_db_block]
+follow_edits
+
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    # Beside its loads, so that the port's own driver keeps the long wire: placed at the pin, a
+    # BUFx2 gave desc1_ready[2] 174 ps of slew there and cost its func setup 87 ps at SS.
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
+        -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+        -buffer_name port_buffer -net_name port_buffer
+    lappend port_buffers [$bterm getName]
+}
+puts "sign-off edits: [llength $port_buffers] inputs buffered again: $port_buffers"
+
+foreach inst [$block getInsts] {
+    if {![string match *_clock_mux.u_mux [$inst getName]]} continue
+    set select [$inst findITerm B2]
+    set driver ""
+    foreach iterm [[$select getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { error "sign-off edits: [$inst getName]/B2 has no driving cell" }
+    lassign [pin_location $driver] dx dy
+    lassign [pin_location $select] mx my
+    set wire [expr {abs($dx - $mx) + abs($dy - $my)}]
+    if {$wire <= $::env(SELECT_MAX_WIRE)} {
+        puts [format "sign-off edits: %s/B2 %.0f um from its driver, left alone" [$inst getName] $wire]
+        continue
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {![regsub {^(INV|BUF)x[0-9p]+f?_} $master "\\1x$::env(SELECT_DRIVER_SIZE)_" sized]} {
+        error "sign-off edits: [$inst getName]/B2 is driven by $master, which is no buffer or inverter"
+    }
+    if {$sized ne $master} { replace_cell [$source getName] $sized }
+    insert_buffer -buffer_cell $::env(SELECT_BUFFER_CELL) -load_pins [get_pins [$inst getName]/B2] \
+        -location [list [expr {($dx + $mx) / 2.0}] [expr {($dy + $my) / 2.0}]] \
+        -buffer_name select_buffer -net_name select_buffer
+    puts [format "sign-off edits: %s/B2 %.0f um from %s (%s, now %s), buffered halfway" \
+        [$inst getName] $wire [$source getName] $master $sized]
+}
+
+if {[info exists ::env(SHIFT_HOLD_ENDS)] && $::env(SHIFT_HOLD_ENDS) ne ""} {
+    set ends 0
+    set cells 0
+    set handle [open $::env(SHIFT_HOLD_ENDS)]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        set end [lindex $line 0]
+        set delays [lrange $line 1 end]
+        if {![llength $delays]} { error "sign-off edits: $end has no delay cell in $::env(SHIFT_HOLD_ENDS)" }
+        set port [get_ports -quiet $end]
+        if {[llength $port]} {
+            if {[get_property $port direction] ne "output"} { error "sign-off edits: $end is no output" }
+            foreach cell $delays {
+                set net [[$block findBTerm $end] getNet]
+                insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_hold -net_name port_hold
+                incr cells
+            }
+        } else {
+            set pin [get_pins -quiet $end]
+            if {![llength $pin]} { error "sign-off edits: $end names no pin or output" }
+            foreach cell $delays {
+                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold -net_name port_hold
+                incr cells
+            }
+        }
+        incr ends
+    }
+    close $handle
+    if {!$ends} { error "sign-off edits: $::env(SHIFT_HOLD_ENDS) lists no end" }
+    puts "sign-off edits: $cells delay cells at $ends ends"
+}
+set result [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+puts "sign-off edits: $result"
+
 # GRID REPAIR
 # Where a core M7 strap begins on the M6 strap just above a partition, the grid generator leaves
 # partial via arrays, one cut row each, beside the full array of that crossing, and their cuts

@@ -2,12 +2,6 @@
 # Sourced by flow/groute.tcl after the repair on global-route wires, ahead of the legalization
 # and the second global route, so that detailed routing takes the edits with the rest.
 
-# CLOCK MUX SELECTS
-# scan_mode reaches each root mux's select from where it enters the core, and the mux stands at
-# its tree's root, up to 135 um away. On the core root that wire gave the mux's B2 pin 342.5 ps
-# of slew at SS in sign-off (commit 73ab065), against 320. scan_mode is held by case analysis, so
-# timing repair leaves the net alone: a select whose slew is over SELECT_MAX_SLEW gets a buffer
-# halfway between the net's driver and the mux, which drives the mux's B2 pin alone.
 proc pin_location {iterm} {
     set inst [$iterm getInst]
     set box [$inst getBBox]
@@ -15,37 +9,7 @@ proc pin_location {iterm} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc slowest_slew {pin} {
-    set worst 0.0
-    foreach edge {rise fall} {
-        set slew [get_property [get_pins $pin] slew_max_$edge]
-        if {$slew ne "" && $slew ne "INF" && $slew > $worst} { set worst $slew }
-    }
-    return $worst
-}
-
 set block [ord::get_db_block]
-set select_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match *_clock_mux.u_mux [$inst getName]]} continue
-    set pin [$inst getName]/B2
-    set slew [slowest_slew $pin]
-    if {$slew <= $::env(SELECT_MAX_SLEW)} {
-        puts [format "clock mux select: %s %.1f ps, left alone" $pin $slew]
-        continue
-    }
-    set net [[$inst findITerm B2] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq ""} { error "clock mux select: $pin has no driving cell" }
-    lassign [pin_location $driver] dx dy
-    lassign [pin_location [$inst findITerm B2]] mx my
-    insert_buffer -buffer_cell $::env(SELECT_BUFFER_CELL) -load_pins [get_pins $pin] \
-        -location [list [expr {($dx + $mx) / 2.0}] [expr {($dy + $my) / 2.0}]] \
-        -buffer_name select_buffer -net_name select_buffer
-    incr select_buffers
-    puts [format "clock mux select: %s %.1f ps, buffered halfway from %s" $pin $slew [[$driver getInst] getName]]
-}
 
 # CORE CLOCK SKEW
 # The top's registers on core_clk spread over 126.2 ps at SS on the final layout of commit
@@ -120,7 +84,7 @@ for {set round 1} {$round <= $::env(SKEW_ECO_ROUNDS)} {incr round} {
     }
     estimate_parasitics -global_routing
 }
-puts "global route edits: $select_buffers select buffers, $skew_cells skew delay cells"
+puts "global route edits: $skew_cells skew delay cells"
 
 # The edits' own timing: hold is repaired again where a delayed register captures.
 estimate_parasitics -global_routing

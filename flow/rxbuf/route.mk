@@ -6,8 +6,6 @@ export CAPTURE_CLOCK_OFFSET = 50
 export CLOCK_SLEW          = 55
 
 # GLOBAL ROUTE EDITS (flow/rxbuf/groute_eco.tcl)
-export SELECT_MAX_SLEW     = 200
-export SELECT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
 export SKEW_ECO_TARGET     = 100
 export SKEW_ECO_ROUNDS     = 3
 export SKEW_DELAY_CELL     = BUFx2_ASAP7_75t_R
@@ -29,6 +27,12 @@ export SHIFT_ROUTED_HOLD_MARGIN = 8
 # the other ports' fc outputs at +11.6 ps or more: port 0's get a delay cell each.
 export SHIFT_HOLD_OUTPUTS     = fc0_*
 export SHIFT_HOLD_OUTPUT_CELL = HB1xp67_ASAP7_75t_R
+# Sign-off edits of the routed layout (flow/shift_eco.tcl): clock mux selects, port buffers
+# (PORT_BUFFER_CELL) and the port hold misses that sign-off found in shift (flow/hold_ends.py writes the list).
+export SELECT_MAX_WIRE     = 60
+export SELECT_DRIVER_SIZE  = 4
+export SELECT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
+export SHIFT_HOLD_ENDS     = flow/rxbuf/shift_hold_ends.txt
 # Most of the west arm is empty. Decap cells fill it first, because one-site fillers gave 4.8
 # million instances there, and sign-off grew to 43 GB on that layout before the machine stopped it.
 export FILL_CELLS          = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
