@@ -11,7 +11,8 @@ its sign-off run, and its DRC is the router's count. Run 014's first top row is 
 run's (the deck's DRC and the router's count); its second from the sign-off run of that
 layout's slack, electrical and power checks (the router's count). Run 015's top row is its
 sign-off run in parts on commits 4ee2b3f and 73ab065 (the deck's DRC on 73ab065 and the router's
-count).
+count). Run 016's rows are the partition's whole run and the top's sign-off run of every check
+but the timing audit's four, on commit 29135c4; the top's overflow is that of the routed edits.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +206,21 @@ count).
      - 19
      - 0 (deck), 6,176 (router)
      - 214,796
+   * - 016
+     - rxbuf_port
+     - routed, synchronizer first stages with 120 ps of shift hold margin, whole sign-off run
+     - 48.1
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 14,453
+   * - 016
+     - rxbuf
+     - high-effort top, shift crossing margin, routed sign-off edits (commit 29135c4), sign-off in one partial run
+     - 14.6
+     - 0
+     - -1.7
+     - 2
+     - 0 (deck), 6,178 (router)
+     - 214,948

@@ -14,23 +14,18 @@ the link as Gray-coded counters. `SLOTS` (TLP starts per beat) is 2.
 
 ![Routed partition: nine crossing macros in one row, link inputs along the south edge](doc/rxbuf_port_routed.png)
 
-The pictures are the routed layouts of run 010 (partition) and of commit `73ab065` (top)
+The pictures are the routed layouts of commit `29135c4`, both levels
 (`make doc/rxbuf_routed.png doc/rxbuf_port_routed.png` draws them).
 
 **Status: the partition is signed off, the top is not.** Both levels are routed to GDS at full
 size. The partition's whole sign-off run in both modes and every corner ends in `SIGNOFF PASS`
-(run 015, on the GDS that the flow now writes without dates). A whole run of the top cannot end
-within the eight hours that a run may take here: its timing audit traces each of its 5,688 ports
-alone, at about 1.4 s a port, and needs about 9 h. Those four checks (sdc, constrained,
-exceptions, clocks) stand as `tool:` rows in `signoff/pending`. The other checks ran in partial
-runs (run 015) on the final layout of `73ab065` or on that of `4ee2b3f`, which has the same
-netlist and routing and 126 more overlapping power vias; goals, faults and record did not run.
-The top's grid now feeds the partitions well enough for sign-off's ir check (VDD 1.33%, VSS
-1.43% against 1.5%, each partition at its own 81.4 mW), and its drc (938 of 4,686 windows),
-lvs, routing and levels checks pass. Open at the top: hold in shift at FF (-5.0 ps at five of
-port 0's fc outputs, -1.0 ps at one input), the slew of the core clock mux's scan_mode select
-(342.5 ps against 320), core_clk skew (126.2 ps against 120), flat shift hold, the router's
-notch violations and the cell count.
+(run 016). At the top, one sign-off run of every check but the four of the timing audit (run
+016, commit `29135c4`) passes 23 checks, drc, lvs, ir and size among them, and fails two: hold
+in shift at FF (-1.7 ps, two descriptor ready inputs) and the slew on the scan_mode select net
+of the clock muxes (498.9 ps at a repeater's input, against 320). A whole run of the top cannot
+end within the eight hours that a run may take here: its timing audit traces each of the
+5,688 ports alone, at about 1.4 s a port. Those four checks (sdc, constrained, exceptions,
+clocks) stand as `tool:` rows in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit `e5435a7`, the last commit that changed `rtl/`. The
 runs of this milestone called for no RTL change. From now on an RTL change needs a reason from
@@ -38,95 +33,89 @@ a report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
-The partition's figures come from its layout of run 010 and its whole run of run 015. The top's
-come from its layout of commit `73ab065` (run 015), built at eight threads: sign-off's drc, lvs,
-grid, routing, levels, power and ir checks ran on that layout; its slack, electrical, coverage,
-mutants and the other checks ran on `4ee2b3f`, whose netlist and routing are the same (it kept
-126 overlapping power vias that `73ab065` removes). Timing is at the slow corner (SS) for setup
-and at every corner for hold, with 5% OCV and extracted wires; at the top the partition is its
-timing views, and flat timing (`make flat`) takes its netlist and parasitics instead.
+The partition's figures come from its layout of commit `29135c4` and its whole run (run 016). The
+top's come from its layout of commit `29135c4`, built at eight threads, and from the sign-off run
+of run 016 on it. Timing is at the slow corner (SS) for setup and at every corner for hold, with
+5% OCV and extracted wires; at the top the partition is its timing views, and flat timing
+(`make flat`) takes its netlist and parasitics instead. Figures of paths through the payload
+macros and register files rest on their typical-only views and are estimates.
 
 | Target | Limit | rxbuf_port | rxbuf | Source |
 |---|---|---|---|---|
-| Setup slack, func | >= 0 | +35.0 ps (SS) | +15.5 ps (SS); +6.6 ps flat | sign-off slack; `make flat` |
-| Hold slack, every corner, both modes | >= 0 | +4.5 ps (func, FF) | func +5.1 ps (FF); shift -5.0 ps (FF, open); flat: func met, shift -3.2 / -53.9 / -57.7 ps at SS / TT / FF (open) | sign-off slack; `make flat` |
+| Setup slack, func | >= 0 | +48.1 ps (SS) | +14.6 ps (SS); +2.2 ps flat; -40.5 ps in the layout tool (open) | sign-off slack; `make flat`; `make routed` |
+| Hold slack, every corner, both modes | >= 0 | +4.8 ps (FF) | func met; shift -1.7 ps at FF at two inputs (open); flat: func met, shift -35.6 / -33.6 / -62.6 ps at SS / TT / FF at fc outputs (open) | sign-off slack; `make flat` |
 | DRC | 0 | 0 (deck on 51 of 255 windows) | 0 (deck on 938 of the die's 4,686 windows) | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
-| Router violations | 0 | 0 | 6,176 in the router's own count, all between the notch pins and the notch (open); sign-off routing finds none | `make routed` |
-| Slew at every pin | 320 ps at SS | met | 342.5 ps at the core clock mux's select (open) | sign-off electrical |
-| Hold buffers per level | < 6% of cell area | 1.71% | 4.12% | `make targets` |
-| core_clk insertion, own level | 300 ps partition (budget) | 236.6 ps | 588.2 ps at the top's registers, 287.6 to 324.3 ps at the partition pins | `make clocks` |
-| core_clk insertion across levels | <= 650 ps | | 588.2 ps | `make clocks-flat` |
-| core_clk skew | 60 ps in a partition, 120 ps across levels | 23.6 ps | 126.2 ps at the top and across levels (open) | `make clocks`, `make clocks-flat` |
-| pclk insertion and skew | 380 ps, 60 ps | 134.1 ps, 6.1 ps | at most 221.2 ps; at most 24.3 ps across levels | `make clocks`, `make clocks-flat` |
-| SLVT share | <= 35% of cells | 10.1% | 13.7% | `make targets` |
-| Partition utilization | 60% (58 to 62) | 58.3% | | `make targets` |
+| Router violations | 0 | 0 | 6,178 in the router's own count, all between the notch pins and the notch (open); sign-off routing finds none | `make routed` |
+| Slew at every pin | 320 ps at SS | met | 498.9 ps on the scan_mode select net (open) | sign-off electrical |
+| Hold buffers per level | < 6% of cell area | 1.97% | 5.84% | `make targets` |
+| core_clk insertion, own level | 300 ps partition (budget) | 236.5 ps | 566.2 ps at the top's registers, 289.5 to 301.8 ps at the partition pins | `make clocks` |
+| core_clk insertion across levels | <= 650 ps | | 566.2 ps | `make clocks-flat` |
+| core_clk skew | 60 ps in a partition, 120 ps across levels | 23.7 ps | 109.6 ps | `make clocks`, `make clocks-flat` |
+| pclk insertion and skew | 380 ps, 60 ps | 133.6 ps, 6.1 ps | at most 232.3 ps; at most 22.0 ps across levels | `make clocks`, `make clocks-flat` |
+| SLVT share | <= 35% of cells | 10.6% | 13.1% | `make targets` |
+| Partition utilization | 60% (58 to 62) | 58.4% | | `make targets` |
 | Top channels | <= 12 um | | 11.95 um | `make targets` |
-| Static IR drop | 0.5% partition, 1.5% top | 0.42% | VDD 1.33% (9.3 mV), VSS 1.43% (10.0 mV), worst at the partitions' nodes; 631.5 mW in all | sign-off ir |
-| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7; sign-off routing passes (no open, short or rule marker) | sign-off routing; `make check` |
+| Static IR drop | 0.5% partition, 1.5% top | met | VDD 1.33% (9.3 mV), VSS 1.43% (10.0 mV); 633.2 mW in all | sign-off ir |
+| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7; sign-off routing passes | sign-off routing; `make check` |
 | Throughput `bench_rx_gbps` | >= 506 | 507.4 | 507.4 | bench `+test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | pass (3 survivors, listed below) | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass | pass | sign-off mutants |
 | Line and branch coverage | 90% | pass | pass | sign-off coverage |
-| Cells, buffers and ties aside | 105,000 at the top | 58,786 | 105,560 (open) | sign-off size, synthesized netlist |
+| Cells, buffers and ties aside | 105,000 at the top | 58,786 | 100,821 | sign-off size, synthesized netlist |
 
 ## What is closed and what is open
 
 Closed, each by a run that passes:
 
-- Both levels synthesized, placed, clock-tree built, routed (partition to M6, top to M7), filled
-  and merged to GDS at full size; the partition's LEF and one Liberty view a corner (SS, TT, FF),
-  each written in a session of its own from an SDC without driving cells.
-- The partition's whole sign-off run, both modes and every corner (run 015): `SIGNOFF PASS`, 27
-  checks passed, mutants 27 of 30 and 18 of 20 in control logic.
-- At the top, on the final layout (run 015): lock, design, bench, coverage, mutants, gatesim,
-  equiv, rtl, structure, crossings, placement, macros, grid, lvs, power, parasitics and corners
-  pass, and ir passes on both rails (VDD 1.33%, VSS 1.43%, each partition at the 81.4 mW of its own run).
-- At the top, on the layout of `73ab065`: drc (938 windows), lvs, grid, routing and levels
-  (the partition's whole run found on its GDS) pass.
-- The top's grid: M8 and M9 straps 1.9 um wide at 8 um, and M7 straps at 5.4 um over the
-  partitions, where their current enters (10.8 um elsewhere, which keeps M7 for the clock trees).
-- The top's clock trees: core_clk insertion 588.2 ps, the macros 61.9 ps and the boundary capture
-  registers 49.2 ps ahead of the registers as planned, pclk trees within 221.2 ps and 24.3 ps
-  (`make clocks clocks-flat`).
-- The top's hold buffers (4.12% of cell area), SLVT share and channels (`make targets`).
-- Flat func setup (+6.6 ps) and hold at SS, TT and FF on the final layout (`make flat`), with
-  every loaded driver annotated.
-- Each level's routed slack in its own flow and its router violations, held in CI by
-  `make routed` (the top's 6,176 notch violations listed).
+- Both levels synthesized (the top at high effort), placed, clock-tree built, routed (partition
+  to M6, top to M7), filled and merged to GDS at full size; the partition's LEF and one Liberty
+  view a corner (SS, TT, FF), each written in a session of its own from an SDC without driving
+  cells.
+- The partition's whole sign-off run, both modes and every corner (run 016): `SIGNOFF PASS`, 27
+  checks passed.
+- At the top, on the final layout of `29135c4` (run 016): lock, size, structure, design, bench,
+  coverage, equiv, rtl, gatesim, mutants, lvs, drc (938 windows), grid, placement, macros,
+  crossings, parasitics, corners, power, ir, routing, levels and goals pass; func setup +14.6 ps
+  and output hold in every mode and corner are met.
+- The top's clock trees: core_clk insertion 566.2 ps and skew 109.6 ps across the levels, pclk
+  trees within 232.3 ps and 22.0 ps (`make clocks clocks-flat`).
+- The top's hold buffers (5.84% of cell area), SLVT share and channels (`make targets`).
+- Flat func setup (+2.2 ps) and hold at SS, TT and FF (`make flat`); the partition's
+  synchronizer first stages, which missed shift hold in flat timing by 57.7 ps at FF in run 015,
+  now meet it.
 - Equivalence of each level's routed netlist with its RTL (`make equiv`).
-- Scan: 20 partition chains and 32 top chains of at most 1,000 flops (112 through the whole
-  top), each within one clock root and level (`make check`), none ending on a synchronizer's
-  first stage (sign-off crossings at both levels), and the scan shift simulation through every
-  chain of both levels (`make scan-shift`, in CI).
+- Scan: 20 partition chains and 32 top chains of at most 1,000 flops, each within one clock root
+  and level (`make check`), none ending on a synchronizer's first stage (sign-off crossings at
+  both levels), and the scan shift simulation through every chain of both levels (`make
+  scan-shift`, in CI).
 - Four-state simulation after reset on RTL and the routed netlists (`make fourstate`, in CI).
 - Early sign-off on both placed DEFs (sdc, constrained and exceptions of the top among them), the
   floorplan and scan check, the bump plan check.
 
 Open (the misses of checks stand in `signoff/pending` with their figures):
 
-- The top's whole sign-off run (`tool:` rows). Its timing audit traces each of the 5,688 ports
-  alone, before and after the exceptions, in each mode; run 014 took 94 min for 3,942 ports,
-  and one input's search took 4.3 to 5.0 s in sign-off's timer with parasitics. The sdc,
-  constrained, exceptions and clocks checks have not judged the routed top. The early sign-off
-  of the placed top (in CI) judges the same SDC for the first three; for clocks, `make clocks
-  clocks-flat` measures insertion and skew, and nothing stands in for its check of the
-  registers on port paths. Faults, goals and record did not run at the top.
-- Shift hold at FF in sign-off: -5.0 ps at five fc outputs of port 0 (the routed shift repair
-  leaves outputs alone, since its buffers there cost ports 2 and 3 71 ps of func setup), and
-  -1.0 ps from `rd1_req_dcred[2]`.
-- The slew at the core clock mux's B2 pin, its scan_mode select: 342.5 ps against 320 at SS.
-  Case analysis holds scan_mode, so timing repair leaves that net alone.
-- core_clk skew across the levels: 126.2 ps against 120 (114.0 ps before the grid change), from
-  a few registers next to the root (461.6 ps) to a bank's write data registers (594.3 ps).
-- Flat shift hold: -3.2 ps (SS) and -53.9 ps (TT) at port 0's fc outputs, which sign-off gives
-  +126.1 and +43.9 ps: the layout tool's timer counts an output's hold budget from its reference
-  register's late arrival with the hold uncertainty, sign-off's from the early arrival without
-  it (114 ps apart on `fc3_npd[4]` in run 014). And -57.7 ps (FF) at synchronizer first stages
-  inside ports 3 and 2, where the top's shift clock reaches the partition's pclk pin ahead of its
-  core_clk pin; the shift branches need matching on the routed layout, timed one corner a
-  session (run 014).
-- The top's synthesized netlist has 105,560 cells, buffers and ties aside, against the bar of
-  105,000.
+- The top's whole sign-off run (`tool:` rows): its timing audit traces each of the 5,688 ports
+  alone, before and after the exceptions, in each mode, about 9 h in all. The sdc, constrained,
+  exceptions and clocks checks have not judged the routed top; the early sign-off of the placed
+  top (in CI) judges the same SDC for the first three, and `make clocks clocks-flat` measures
+  insertion and skew. Frozen, faults (none listed) and record did not run at the top.
+- Shift hold at FF in sign-off: -1.7 ps from `desc2_ready[2]` and -0.9 ps from `desc3_ready[1]`.
+  The routed stage's edits (run 016) place delay cells at the port ends that sign-off found
+  short, from a list that `flow/hold_ends.py` writes from sign-off's timing of `f4dea09`; these
+  two had too little func setup for the full delay. The list holds only for the layout it was
+  made from: a change before the routed stage needs a new list.
+- The slew on the scan_mode select net: 498.9 ps at SS at the input of the repeater before the
+  core mux's select driver, against 320. The routed edits sized the far select drivers and
+  buffered them halfway to the muxes, which cleared the mux pins (547.3 ps before); the net
+  from the port needs buffering by distance all along.
+- The layout tool's own func setup of the routed top reads -40.5 ps at descriptor ready inputs,
+  where sign-off gives +14.6 ps or more: it times an input against one reference register for
+  both corners, sign-off against the nearest to the mean at each corner.
+- Flat shift hold: -35.6, -33.6 and -62.6 ps at SS, TT and FF, at fc outputs only, which
+  sign-off meets: the layout tool counts an output's hold budget from its reference register's
+  late arrival with the hold uncertainty, sign-off from the early arrival without it.
+- The router's 6,178 violations between the notch pins and the notch (sign-off routing and drc
+  pass).
 - Surviving mutants. At the top: an aligner end-of-packet lane condition stuck at 1
   (`rxbuf_port_align.sv:148`), which changes only lane 0's end dword where nothing reads it; the
   credit export counter's link reset (`rxbuf_port_credit_export.sv:31`), which only lengthens the
@@ -144,8 +133,8 @@ Open (the misses of checks stand in `signoff/pending` with their figures):
   power-on; either it gains a minimum reset width, or the RTL changes. No bench run checks this
   yet.
 - The framing interrupt check of the malformed run has a margin of one APB cycle.
-- The sign-off DRC deck ran on 51 of the partition's 255 windows and on 938 of the top's 4,686;
-  a fault elsewhere would not be seen.
+- The sign-off DRC deck ran on 51 of the partition's 255 windows and on 938 of the top's 4,686
+  (run 016); a fault elsewhere would not be seen.
 - Power and IR drop of the register files and payload macros rest on typical-only views and are
   estimates.
 - The header credits limit the rate of small TLPs (design review S1).
