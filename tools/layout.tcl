@@ -23,3 +23,13 @@ proc check_routed_wiring {} {
 proc extract_routed {rules} {
     extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
+
+# Edits of a routed layout: the edits after begin_edits are placed, routed and extracted together
+# by route_edits, which returns a line of the routed figures.
+proc begin_edits {} {
+    follow_edits
+}
+
+proc route_edits {rules} {
+    follow_edits -detailed -extract_args "-ext_model_file $rules"
+}
