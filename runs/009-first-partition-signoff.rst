@@ -3,11 +3,9 @@
 
 The partition was taken through the clock tree, global and detailed routing, fill and the GDS
 merge at commit f19c9e7 with the flow of that commit (eight threads). It routed with no DRC
-fault in the router's check and no antenna violation::
-
-    [INFO RCX-0910] Routed: setup slack 37.774, total 0.000, hold slack 6.517, pins at or over limits 0.
-    [INFO ANT-0002] Found 0 net violations.
-    [INFO DRT-9905] check_wiring: 0 faults.
+fault in the router's check, no antenna violation and no wiring fault. The layout tool's own
+timing of the routed partition gave +37.8 ps of setup slack, +6.5 ps of hold slack and no pin at
+or over its limits.
 
 The whole sign-off run of ``rxbuf_port`` (both modes, every corner, ``-j 4``) then ended::
 

@@ -45,7 +45,7 @@ own extraction gives the routed timing.
      - 47,579
      - 6,745, of which 5,924 at the notch pins
      - 5,924, all at the notch pins
-   * - Wiring faults (check_wiring)
+   * - Wiring faults (the router's wiring check)
      - 70
      - 16
      - 0
