@@ -241,7 +241,8 @@ CI_GROUPS := lock,design,bench,mutants,coverage
 ci: all
 	signoff run -j $(THREADS) signoff/rxbuf_port.toml --only $(CI_GROUPS) --out $(BUILD)/signoff-ci-rxbuf_port
 	signoff run -j $(THREADS) signoff/rxbuf.toml --only $(CI_GROUPS) --out $(BUILD)/signoff-ci-rxbuf
-	$(MAKE) early check equiv fourstate fourstate-fault scan-shift scan-fault targets targets-fault routed routed-fault
+	$(MAKE) early check equiv fourstate fourstate-fault scan-shift scan-fault scan-capture scan-capture-fault targets targets-fault \
+		routed routed-fault
 
 # SIGN-OFF
 # One whole run a level, the partition first, since the top takes its GDS and views. The own

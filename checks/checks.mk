@@ -61,7 +61,7 @@ clocks-flat:
 
 # Every check runs, whatever the ones before it gave.
 own-checks:
-	@status=0; for check in targets clocks clocks-flat flat routed scan-shift; do \
+	@status=0; for check in targets clocks clocks-flat flat routed scan-shift scan-capture; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -127,7 +127,7 @@ routed-fault:
 	$(call expect_failure,routed_bad_drc,routed.router_violations .* FAIL,python3 checks/routed.py rxbuf_port --reports tests/cases/routed_bad)
 
 own-checks-fault:
-	@status=0; for check in targets-fault clocks-fault annotation-fault flat-fault scan-fault routed-fault; do \
+	@status=0; for check in targets-fault clocks-fault annotation-fault flat-fault scan-fault scan-capture-fault routed-fault; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
