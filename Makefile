@@ -141,7 +141,7 @@ $(BUILD)/$(1)/groute.def $(BUILD)/$(1)/groute.v &: $(BUILD)/$(1)/groute.stamp
 # DETAILED ROUTE AND FILL
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/groute.def constraints/$(1).func.sdc flow/route.tcl \
 		flow/$(1)/config.mk flow/$(1)/route.mk flow/corners.tcl $(FLOW_COMMON) \
-		$(if $($(1)_SHIFT_ECO),flow/shift_eco.tcl constraints/$(1).shift.sdc $(wildcard flow/$(1)/shift_hold_ends.txt)) FORCE
+		$(if $($(1)_SHIFT_ECO),flow/shift_eco.tcl constraints/$(1).shift.sdc $(wildcard flow/$(1)/shift_hold_ends*.txt)) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(TECH_LEF) $(SC_LEFS) $(SS_LIBS) $(FF_LIBS) $(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/route.stamp

@@ -47,7 +47,7 @@ note_hold_scenes "shift routed: slow fast"
 # port, placed and routed as an edit of the routed layout. A pattern that names no output stops
 # the stage.
 if {[info exists ::env(SHIFT_HOLD_OUTPUTS)] && $::env(SHIFT_HOLD_OUTPUTS) ne ""} {
-    follow_edits
+    begin_edits
     set delayed 0
     foreach pattern $::env(SHIFT_HOLD_OUTPUTS) {
         set ports [get_ports -quiet $pattern]
@@ -60,7 +60,7 @@ if {[info exists ::env(SHIFT_HOLD_OUTPUTS)] && $::env(SHIFT_HOLD_OUTPUTS) ne ""}
             incr delayed
         }
     }
-    set result [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+    set result [route_edits $rules]
     puts "output hold: $delayed outputs get a $::env(SHIFT_HOLD_OUTPUT_CELL): $result"
 }
 
@@ -81,6 +81,8 @@ if {[info exists ::env(SHIFT_HOLD_OUTPUTS)] && $::env(SHIFT_HOLD_OUTPUTS) ne ""}
 #   repair above met hold where sign-off found inputs and outputs up to 18 ps short. The ends
 #   that sign-off found short get the delay cells of SHIFT_HOLD_ENDS (written by
 #   flow/hold_ends.py from that run), in front of the register pin or the output port.
+#   SHIFT_HOLD_ENDS may name several lists, each from sign-off's timing of the layout that
+#   carries the lists before it, applied in order.
 proc pin_location {iterm} {
     set box [[$iterm getInst] getBBox]
     list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -88,7 +90,7 @@ proc pin_location {iterm} {
 }
 
 set block [ord::get_db_block]
-follow_edits
+begin_edits
 
 set port_buffers {}
 foreach bterm [$block getBTerms] {
@@ -143,15 +145,54 @@ foreach inst [$block getInsts] {
         [$inst getName] $wire [$source getName] $master $sized]
 }
 
-if {[info exists ::env(SHIFT_HOLD_ENDS)] && $::env(SHIFT_HOLD_ENDS) ne ""} {
+# The select net's tree from the scan_mode port. Its repeaters were sized on a net that the
+# layout tool leaves without slews, and sign-off found 498.9 ps at SS at the inputs that an
+# INVxp33 drove over 48 um (commit 29135c4), against 320. Each buffer or inverter of the tree
+# below SELECT_TREE_MIN_SIZE whose net spans over SELECT_TREE_WIRE um (half the perimeter of its
+# pins' box) is sized to SELECT_DRIVER_SIZE. The clock muxes' own select inverters end the walk.
+set tree [list [[$block findBTerm scan_mode] getNet]]
+set sized_drivers {}
+while {[llength $tree]} {
+    set net [lindex $tree 0]
+    set tree [lrange $tree 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set xs {}
+            set ys {}
+            foreach pin [$net getITerms] {
+                lassign [pin_location $pin] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$length <= $::env(SELECT_TREE_WIRE)} continue
+            if {![regexp {^(INV|BUF)x([0-9p]+)f?_} $master -> kind size]} {
+                error "sign-off edits: [$inst getName] ($master) drives the scan_mode tree and is no buffer or inverter"
+            }
+            if {[string map {p .} $size] >= $::env(SELECT_TREE_MIN_SIZE)} continue
+            regsub {^(INV|BUF)x[0-9p]+f?_} $master "\\1x$::env(SELECT_DRIVER_SIZE)_" sized
+            replace_cell [$inst getName] $sized
+            lappend sized_drivers [format "%s (%s, %.0f um, now %s)" [$inst getName] $master $length $sized]
+        } elseif {[regexp {^(INV|BUF)x} $master] && ![string match *_clock_mux.* [$inst getName]]} {
+            set out [$inst findITerm Y]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend tree [$out getNet] }
+        }
+    }
+}
+puts "sign-off edits: [llength $sized_drivers] drivers of the scan_mode tree sized: [join $sized_drivers {, }]"
+
+foreach list_file [expr {[info exists ::env(SHIFT_HOLD_ENDS)] ? $::env(SHIFT_HOLD_ENDS) : ""}] {
     set ends 0
     set cells 0
-    set handle [open $::env(SHIFT_HOLD_ENDS)]
+    set handle [open $list_file]
     foreach line [split [read $handle] "\n"] {
         if {[regexp {^\s*(#|$)} $line]} continue
         set end [lindex $line 0]
         set delays [lrange $line 1 end]
-        if {![llength $delays]} { error "sign-off edits: $end has no delay cell in $::env(SHIFT_HOLD_ENDS)" }
+        if {![llength $delays]} { error "sign-off edits: $end has no delay cell in $list_file" }
         set port [get_ports -quiet $end]
         if {[llength $port]} {
             if {[get_property $port direction] ne "output"} { error "sign-off edits: $end is no output" }
@@ -171,10 +212,10 @@ if {[info exists ::env(SHIFT_HOLD_ENDS)] && $::env(SHIFT_HOLD_ENDS) ne ""} {
         incr ends
     }
     close $handle
-    if {!$ends} { error "sign-off edits: $::env(SHIFT_HOLD_ENDS) lists no end" }
-    puts "sign-off edits: $cells delay cells at $ends ends"
+    if {!$ends} { error "sign-off edits: $list_file lists no end" }
+    puts "sign-off edits: $list_file: $cells delay cells at $ends ends"
 }
-set result [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+set result [route_edits $rules]
 puts "sign-off edits: $result"
 
 # GRID REPAIR

@@ -32,7 +32,11 @@ export SHIFT_HOLD_OUTPUT_CELL = HB1xp67_ASAP7_75t_R
 export SELECT_MAX_WIRE     = 60
 export SELECT_DRIVER_SIZE  = 4
 export SELECT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
-export SHIFT_HOLD_ENDS     = flow/rxbuf/shift_hold_ends.txt
+# Repeaters of the scan_mode tree under x2 that drive over 20 um are sized to x4: an INVxp33 over
+# 48 um gave 498.9 ps of slew at SS in sign-off (commit 29135c4).
+export SELECT_TREE_WIRE     = 20
+export SELECT_TREE_MIN_SIZE = 2
+export SHIFT_HOLD_ENDS     = flow/rxbuf/shift_hold_ends.txt flow/rxbuf/shift_hold_ends_2.txt
 # Most of the west arm is empty. Decap cells fill it first, because one-site fillers gave 4.8
 # million instances there, and sign-off grew to 43 GB on that layout before the machine stopped it.
 export FILL_CELLS          = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
