@@ -173,6 +173,13 @@ reset synchronizer flops are not scanned, and ``scan_mode`` holds their
 outputs inactive. Every scan port is timed with a 4 ns budget on the shift
 clock.
 
+The chip must not sample ``scan_out`` in functional use, where each bit
+follows the last flop of its chain on every cycle. The functional constraints
+give the scan ports' paths ten cycles of the root clock (the shift period) on
+that basis. For ``scan_in`` the scan capture simulation (``make
+scan-capture``) shows that with ``scan_en`` low it reaches no flop and no
+output at either level.
+
 Hand-off views
 --------------
 

@@ -756,6 +756,9 @@ Scan
 
 The chains are stitched in the layout flow. The RTL ties ``scan_out`` to 0
 and shift tests run on netlists. In ``shift`` mode the shift clock is 100 MHz.
+``scan_out`` is valid only in shift. In functional use each bit follows the
+last flop of its chain on every clock cycle and must not be sampled. With
+``scan_en`` low, ``scan_in`` reaches no register.
 
 Port budgets
 ------------
