@@ -13,6 +13,8 @@ layout's slack, electrical and power checks (the router's count). Run 015's top 
 sign-off run in parts on commits 4ee2b3f and 73ab065 (the deck's DRC on 73ab065 and the router's
 count). Run 016's rows are the partition's whole run and the top's sign-off run of every check
 but the timing audit's four, on commit 29135c4; the top's overflow is that of the routed edits.
+Run 017's rows are the partition's whole run and the top's sign-off in three partial runs of
+every check but the timing audit's four, on commit 68b9420.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +223,24 @@ but the timing audit's four, on commit 29135c4; the top's overflow is that of th
      - 14.6
      - 0
      - -1.7
+     - 2
+     - 0 (deck), 6,178 (router)
+     - 214,948
+   * - 017
+     - rxbuf_port
+     - rebuilt on a new machine, same layout as 29135c4, whole sign-off run
+     - 48.1
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 14,453
+   * - 017
+     - rxbuf
+     - scan_mode tree repeaters sized, two more shift hold delay cells (commit 68b9420), sign-off in three partial runs
+     - 14.3
+     - 0
+     - 4.1
      - 2
      - 0 (deck), 6,178 (router)
      - 214,948
