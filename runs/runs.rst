@@ -14,7 +14,9 @@ sign-off run in parts on commits 4ee2b3f and 73ab065 (the deck's DRC on 73ab065 
 count). Run 016's rows are the partition's whole run and the top's sign-off run of every check
 but the timing audit's four, on commit 29135c4; the top's overflow is that of the routed edits.
 Run 017's rows are the partition's whole run and the top's sign-off in three partial runs of
-every check but the timing audit's four, on commit 68b9420.
+every check but the timing audit's four, on commit 68b9420. Run 018 is the top's whole run on the same layout,
+alone on the machine, stopped in its timing audit before it wrote its report: its checks that
+ended passed, and it gives no figures.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +246,12 @@ every check but the timing audit's four, on commit 68b9420.
      - 2
      - 0 (deck), 6,178 (router)
      - 214,948
+   * - 018
+     - rxbuf
+     - whole sign-off run alone on the layout of commit 68b9420, stopped in the shift audit
+     - pass
+     -
+     - pass
+     -
+     - 0 (deck)
+     -

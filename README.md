@@ -23,8 +23,9 @@ size. The partition's whole sign-off run in both modes and every corner ends in 
 audit but goals passes in three partial sign-off runs (run 017), drc, lvs, slack, electrical,
 ir and size among them, with func setup +14.3 ps at SS and hold +4.1 ps at FF. A whole run of the top
 cannot end within a session here: its timing audit traces the 5,688 ports one at a time, and in
-run 017 the func audit at SS took 1 h 38 min for its first of two passes, with the shift audit
-still to come. Those four checks (sdc, constrained, exceptions, clocks) stand as `tool:` rows in
+run 018, a whole run alone on the machine, the func audit's two passes took about 2 h 50 min
+after 72 minutes of timing, with the shift audit's two still to come when the run was stopped.
+Those four checks (sdc, constrained, exceptions, clocks) stand as `tool:` rows in
 `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit `e5435a7`, the last commit that changed `rtl/`. The
@@ -102,9 +103,13 @@ Closed, each by a run that passes:
 Open (the misses of checks stand in `signoff/pending` with their figures):
 
 - The top's whole sign-off run (`tool:` rows): its timing audit traces each of the 5,688 ports
-  alone, before and after the exceptions, in each mode. In run 017 the first pass of the func
-  audit at SS took 1 h 38 min, after 70 minutes of timing, and three passes were left, so a
-  whole run needs about 7 to 9 h. The sdc, constrained, exceptions and clocks checks have not
+  alone, before and after the exceptions, in each mode, in one single-threaded session a mode
+  and the modes in series. In run 018, a whole run with nothing else on the machine, the six
+  timing sessions took 72 minutes and the func audit's two passes about 2 h 50 min; the shift
+  audit's two passes were left when the run was stopped before the session's landing, so a
+  whole run needs about 7 to 8 h. Every other check that ended in run 018 passed; ir, routing,
+  levels, goals and faults had not reported when it was stopped (all but goals passed in run
+  017, and goals in run 016). The sdc, constrained, exceptions and clocks checks have not
   judged the routed top; the early sign-off of the placed top (in CI) judges the same SDC for
   the first three, and `make clocks clocks-flat` measures insertion and skew. Record did not
   run at the top, since it needs a whole run.
