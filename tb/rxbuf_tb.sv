@@ -1576,6 +1576,7 @@ module rxbuf_tb;
     rebase_held();
     rebase_minimum();
     final_checks();
+    reset_overlaps();
   endtask
 
   // Ports 0 and 1 rebase through CTRL.enable, ports 2 and 3 through a link reset.
@@ -1681,6 +1682,212 @@ module rxbuf_tb;
     for (int p = 0; p < PORTS; p++) begin
       unsure[p] = 1'b0;
       models[p].status_maybe |= 1 << ST_BEAT_DROP;
+    end
+  endtask
+
+  // OVERLAPPING RESETS
+  // Short link and core resets that overlap or end a cycle or two apart, with the link idle. Each must
+  // leave every port as a plain reset does: fc_ready back on the default advertisement, no STATUS bit.
+  task automatic reset_overlaps();
+    realtime cycle;
+    cycle = 2.0 * core_half;
+
+    // traffic first, then idle
+    for (int p = 0; p < PORTS; p++) begin
+      add_mix(p, 20);
+    end
+    drain(10000.0);
+
+    // core pulses while the link resets are held
+    overlap_case("a core pulse of 0.2 ns in a link reset", 0.0, 24 * cycle, 12 * cycle, 12 * cycle + 0.2);
+    overlap_case("a core pulse of 3 ns in a link reset", 0.0, 24 * cycle, 12 * cycle, 12 * cycle + 3.0);
+    overlap_case("a core pulse of one cycle in a link reset", 0.0, 24 * cycle, 12 * cycle, 13 * cycle);
+    overlap_case("a core pulse of two cycles in a link reset", 0.0, 24 * cycle, 12 * cycle, 14 * cycle);
+    overlap_case("a core pulse of four cycles in a link reset", 0.0, 24 * cycle, 12 * cycle, 16 * cycle);
+    overlap_case("a core pulse of 3 ns one cycle after the link resets fall", 0.0, 24 * cycle, cycle, cycle + 3.0);
+    overlap_case("a core pulse of two cycles ending one cycle before the link resets rise", 0.0, 24 * cycle,
+                 21 * cycle, 23 * cycle);
+    overlap_case("a core pulse of 0.2 ns ending one cycle before the link resets rise", 0.0, 24 * cycle,
+                 23 * cycle - 0.2, 23 * cycle);
+
+    // link pulses while the core reset is held
+    overlap_case("a link pulse of 3 ns in the middle of a core reset", 16 * cycle, 16 * cycle + 3.0, 0.0, 32 * cycle);
+    overlap_case("a link pulse of 3 ns ending four cycles before the core reset rises", 28 * cycle - 3.0, 28 * cycle,
+                 0.0, 32 * cycle);
+    overlap_case("a link pulse of 3 ns ending two cycles before the core reset rises", 30 * cycle - 3.0, 30 * cycle,
+                 0.0, 32 * cycle);
+    overlap_case("a link pulse of 3 ns ending one cycle before the core reset rises", 31 * cycle - 3.0, 31 * cycle,
+                 0.0, 32 * cycle);
+    overlap_case("a link pulse of 3 ns ending half a cycle before the core reset rises", 31.5 * cycle - 3.0,
+                 31.5 * cycle, 0.0, 32 * cycle);
+    overlap_case("a link pulse of 0.2 ns ending two cycles before the core reset rises", 30 * cycle - 0.2,
+                 30 * cycle, 0.0, 32 * cycle);
+    overlap_case("a link pulse of 0.2 ns ending one cycle before the core reset rises", 31 * cycle - 0.2,
+                 31 * cycle, 0.0, 32 * cycle);
+
+    // releases a cycle or two apart
+    overlap_case("link resets released one cycle before the core reset", 0.0, 24 * cycle, 0.0, 25 * cycle);
+    overlap_case("link resets released two cycles before the core reset", 0.0, 24 * cycle, 0.0, 26 * cycle);
+    overlap_case("link resets released one cycle after the core reset", 0.0, 25 * cycle, 0.0, 24 * cycle);
+    overlap_case("link resets released two cycles after the core reset", 0.0, 26 * cycle, 0.0, 24 * cycle);
+    overlap_case("a core reset falling one cycle before the link resets rise", 0.0, 24 * cycle, 23 * cycle,
+                 48 * cycle);
+    overlap_case("a core reset falling two cycles before the link resets rise", 0.0, 24 * cycle, 22 * cycle,
+                 48 * cycle);
+    overlap_case("a core reset falling one cycle after the link resets rise", 0.0, 24 * cycle, 25 * cycle,
+                 48 * cycle);
+    overlap_case("a core pulse of two cycles across the rise of the link resets", 0.0, 24 * cycle, 23 * cycle,
+                 25 * cycle);
+
+    // normal traffic afterwards
+    for (int p = 0; p < PORTS; p++) begin
+      add_mix(p, 30);
+    end
+    final_checks();
+  endtask
+
+  // Pin times count from a falling edge of core_clk, so a core pin moved on a whole cycle is well away
+  // from a rising edge. The four link reset pins move together.
+  task automatic overlap_case(string name, realtime link_fall, realtime link_rise, realtime core_fall,
+                              realtime core_rise);
+    logic [31:0] status;
+    int unsigned offered [PORTS];
+    int unsigned epochs [PORTS];
+
+    past_events();
+
+    for (int p = 0; p < PORTS; p++) begin
+      offered[p] = beats_accepted[p] + beats_refused[p];
+      epochs[p] = models[p].epoch;
+      unsure[p] = 1'b1;
+    end
+
+    // A pin due at time zero is driven without a delay. After #0 the simulator misses the pin's
+    // asynchronous edge, and the synchronizer would only clear at the next clock edge.
+    @(negedge core_clk);
+    fork
+      begin
+        if (link_fall > 0.0) begin
+          #(link_fall);
+        end
+        pclk_rst_n = '0;
+        #(link_rise - link_fall);
+        pclk_rst_n = '1;
+      end
+      begin
+        if (core_fall > 0.0) begin
+          #(core_fall);
+        end
+        core_rst_n = 1'b0;
+        core_in_reset = 1'b1;
+        #(core_rise - core_fall);
+        core_rst_n = 1'b1;
+        for (int p = 0; p < PORTS; p++) begin
+          models[p].core_reset();
+          xbar_flush[p] = 1'b1;
+        end
+        repeat (5) begin
+          @(negedge core_clk);
+        end
+        core_in_reset = 1'b0;
+      end
+    join
+
+    // up again, and nothing recorded
+    wait_partners_again(epochs, 3000.0);
+    repeat (8) begin
+      @(posedge apb_clk);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (beats_accepted[p] + beats_refused[p] != offered[p]) begin
+        fail($sformatf("port %0d: a beat was offered around %s", p, name));
+      end
+      apb_read(port_reg(p, REG_STATUS), status);
+      if (status[ST_WRITE_LOST:0] !== '0) begin
+        fail($sformatf("port %0d: STATUS %h after %s, with no beat offered", p, status[ST_WRITE_LOST:0], name));
+        apb_write(port_reg(p, REG_STATUS), 32'h1FF);
+      end
+      if (status[ST_LINK_UP] !== 1'b1) begin
+        fail($sformatf("port %0d: STATUS link up %b after %s", p, status[ST_LINK_UP], name));
+      end
+      models[p].status_expect = 0;
+      models[p].status_maybe = 0;
+      unsure[p] = 1'b0;
+    end
+  endtask
+
+  // A framing error and a beat refused with CTRL enable 0 on every port, seen in STATUS and cleared.
+  // The overlap that follows then meets ports with past events, so that a reset cannot look clean
+  // only because nothing happened before it.
+  task automatic past_events();
+    logic [31:0] status;
+    int unsigned epochs [PORTS];
+    realtime give_up;
+    for (int p = 0; p < PORTS; p++) begin
+      epochs[p] = models[p].epoch;
+      poke_frame[p] = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      apb_write(port_reg(p, REG_CTRL), 0);
+    end
+
+    // refused beat
+    give_up = $realtime + 500.0;
+    for (int p = 0; p < PORTS; p++) begin
+      while (fc_ready_seen[p] && $realtime < give_up) begin
+        #(1.0);
+      end
+      if (fc_ready_seen[p]) begin
+        fail($sformatf("port %0d: fc_ready high with CTRL enable 0", p));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      poke_beat[p] = 1'b1;
+    end
+    #(10.0);
+    for (int p = 0; p < PORTS; p++) begin
+      apb_write(port_reg(p, REG_CTRL), 1);
+    end
+
+    // both bits seen, then cleared
+    repeat (8) begin
+      @(posedge apb_clk);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      apb_read(port_reg(p, REG_STATUS), status);
+      if (status[ST_FRAMING] !== 1'b1 || status[ST_BEAT_DROP] !== 1'b1) begin
+        fail($sformatf("port %0d: STATUS %h after a stray end and a refused beat", p, status[ST_WRITE_LOST:0]));
+      end
+      apb_write(port_reg(p, REG_STATUS), (1 << ST_FRAMING) | (1 << ST_BEAT_DROP));
+      models[p].status_expect = 0;
+      models[p].status_maybe = 0;
+    end
+    wait_partners_again(epochs, 3000.0);
+  endtask
+
+  // The partner sees fc_ready 40 ns late, so partner_up can still hold from before the resets. Every
+  // port must initialize its partner once more instead.
+  task automatic wait_partners_again(int unsigned epochs [PORTS], realtime limit);
+    realtime give_up;
+    give_up = $realtime + limit;
+    forever begin
+      bit all_up;
+      all_up = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        all_up &= models[p].partner_up && models[p].epoch != epochs[p];
+      end
+      if (all_up) begin
+        break;
+      end
+      if ($realtime > give_up) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (!models[p].partner_up || models[p].epoch == epochs[p]) begin
+            fail($sformatf("port %0d: fc_ready not seen to fall and rise again after %0.0f ns", p, limit));
+          end
+        end
+        break;
+      end
+      #(10.0);
     end
   endtask
 
