@@ -80,9 +80,9 @@ model = ["models/fakeram7_256x256.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.u_read.read_gray", "u_cdc.u_write.write_gray", "u_core.u_credit.g_export[*].u_data.gray",
-        "u_core.u_credit.g_export[*].u_hdr.gray", "u_drop_event.link_gray", "u_fc.core_up", "u_fc.fc_ready",
-        "u_fc.link_down", "u_fc.session_ack", "u_framing_event.link_gray"]
-reason = "Gray pointers of the CDC buffer, Gray credit and event counters, and the levels of the rebase handshake"
+        "u_core.u_credit.g_export[*].u_hdr.gray", "u_drop_event.link_clearing", "u_drop_event.link_gray", "u_fc.core_up",
+        "u_fc.fc_ready", "u_fc.link_down", "u_fc.session_ack", "u_framing_event.link_clearing", "u_framing_event.link_gray"]
+reason = "Gray pointers of the CDC buffer, Gray credit and event counters, the event counters' clear flags, and the levels of the rebase handshake"
 
 [[crossing]]
 scheme = "reset"
