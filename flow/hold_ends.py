@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Lists the shift hold misses of a sign-off timing run as edits for the routed shift stage.
 
-usage: hold_ends.py [--misses] TIMING_DIR COMMIT > flow/LEVEL/shift_hold_ends.txt
+usage: hold_ends.py [--misses] TIMING_DIR COMMIT [EARLIER_LIST...] > flow/LEVEL/shift_hold_ends.txt
 
 TIMING_DIR is a sign-off run's timing folder (MODE/CORNER/sta.tsv). Every endpoint whose hold
 slack in shift lies under TARGET_PS at some corner gets delay cells enough to reach the target
@@ -13,10 +13,16 @@ an input's cells go in front of the register pin, an output's in front of the po
 tool's timer and sign-off's count port paths apart (a reference register a corner), so the
 routed shift repair cannot see these misses itself.
 
+A later round also takes the lists that the layout already carries (EARLIER_LIST). An end of
+theirs that misses func setup at SS gives back cells: its line names each cell to take away
+with a leading '-', and may add a smaller one, so that func setup keeps SETUP_KEEP_MISSES_PS, or
+else the most that hold allows, while shift hold keeps TARGET_PS at every corner.
+
 Each line of the output: the endpoint (a pin, or an output port), then its cells in order.
 A line starting with '#' is a comment. A row of the timing files that cannot be read stops the
 script, as does a corner or mode whose file is missing.
 """
+import itertools
 import math
 import os
 import sys
@@ -37,6 +43,7 @@ CELLS = [
 ]
 SS_PER_FF = 2.5
 TT_PER_FF = 1.6
+DELAYS = {name: (ff, ss) for name, ff, ss in CELLS}
 
 
 def read_slacks(path):
@@ -73,14 +80,67 @@ def choose(need_ff):
     return chosen
 
 
+def read_list(path):
+    """{endpoint: [cell, ...]} from a list that this script wrote, with its removals applied."""
+    if not os.path.isfile(path):
+        sys.exit(f"hold_ends: {path} is missing")
+    cells = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 2:
+                sys.exit(f"hold_ends: {path}:{number}: an end without cells")
+            given = cells.setdefault(words[0], [])
+            for word in words[1:]:
+                name = word.lstrip("-")
+                if name not in DELAYS:
+                    sys.exit(f"hold_ends: {path}:{number}: unknown cell {name}")
+                if word.startswith("-"):
+                    if name not in given:
+                        sys.exit(f"hold_ends: {path}:{number}: {name} is not at {words[0]}")
+                    given.remove(name)
+                else:
+                    given.append(name)
+    return cells
+
+
+def trim(given, corners, spare):
+    """The cells to take away from an end and the one to add, or None when hold allows nothing."""
+    best = None
+    for count in range(1, len(given) + 1):
+        for removed in sorted(set(itertools.combinations(sorted(given), count))):
+            for added in [None] + [cell[0] for cell in CELLS]:
+                back_ff = sum(DELAYS[name][0] for name in removed) - (DELAYS[added][0] if added else 0.0)
+                back_ss = sum(DELAYS[name][1] for name in removed) - (DELAYS[added][1] if added else 0.0)
+                if back_ss <= 0:
+                    continue
+                after = {"SS": corners.get("SS", math.inf) - back_ss,
+                         "TT": corners.get("TT", math.inf) - back_ff * TT_PER_FF,
+                         "FF": corners.get("FF", math.inf) - back_ff}
+                if min(after.values()) < TARGET_PS:
+                    continue
+                # Enough setup back with the least hold given up, else the most setup.
+                enough = spare + back_ss >= SETUP_KEEP_MISSES_PS
+                rank = (0, back_ss) if enough else (1, -back_ss)
+                if best is None or rank < best[0]:
+                    best = (rank, list(removed), added, spare + back_ss, after)
+    return best
+
+
 def main():
     args = sys.argv[1:]
     misses = args[:1] == ["--misses"]
     if misses:
         args = args[1:]
-    if len(args) != 2:
+    if len(args) < 2 or (len(args) > 2 and not misses):
         sys.exit(__doc__)
-    timing, commit = args
+    timing, commit = args[:2]
+    earlier = {}
+    for path in args[2:]:
+        for end, cells in read_list(path).items():
+            earlier.setdefault(end, []).extend(cells)
     below = 0.0 if misses else TARGET_PS
     keep = SETUP_KEEP_MISSES_PS if misses else SETUP_KEEP_PS
     setup = read_slacks(os.path.join(timing, "func", "SS", "sta.tsv"))
@@ -124,6 +184,34 @@ def main():
         print(f"{end} {names}")
     for end in skipped:
         print(f"# left alone, for lack of func setup: {end}")
+
+    if earlier:
+        print("# Listed ends that miss func setup at SS, and the cells that they give back.")
+    holds = {}
+    for (kind, end, start), corners in worst.items():
+        holds.setdefault(end, corners)
+    for end, given in sorted(earlier.items()):
+        key = ("max", "setup", end)
+        if key not in setup:
+            key = ("max", "output setup", end)
+        if key not in setup:
+            sys.exit(f"hold_ends: no func setup at SS for {end}")
+        spare = setup[key][0]
+        if spare >= 0.0 or not given:
+            continue
+        if end not in holds:
+            sys.exit(f"hold_ends: no shift hold for {end}")
+        corners = holds[end]
+        found = trim(given, corners, spare)
+        figures = ", ".join(f"{corner} {corners[corner]:+.1f}" for corner in ("SS", "TT", "FF") if corner in corners)
+        if found is None:
+            print(f"# left alone, since shift hold allows no cell back ({figures} ps): {end}")
+            continue
+        _, removed, added, setup_after, after = found
+        words = [f"-{name}" for name in removed] + ([added] if added else [])
+        print(f"# {figures} ps; func setup at SS {spare:+.1f} ps, about {setup_after:+.1f} ps after, "
+              f"and shift hold about {after['SS']:+.1f}, {after['TT']:+.1f}, {after['FF']:+.1f} ps")
+        print(f"{end} {' '.join(words)}")
 
 
 if __name__ == "__main__":

@@ -184,37 +184,55 @@ while {[llength $tree]} {
 }
 puts "sign-off edits: [llength $sized_drivers] drivers of the scan_mode tree sized: [join $sized_drivers {, }]"
 
+# A later list can take back an earlier list's cell from an end ('-' before the cell), so the
+# lists are merged first and the cells placed once.
+set hold_ends {}
 foreach list_file [expr {[info exists ::env(SHIFT_HOLD_ENDS)] ? $::env(SHIFT_HOLD_ENDS) : ""}] {
     set ends 0
-    set cells 0
     set handle [open $list_file]
     foreach line [split [read $handle] "\n"] {
         if {[regexp {^\s*(#|$)} $line]} continue
         set end [lindex $line 0]
-        set delays [lrange $line 1 end]
-        if {![llength $delays]} { error "sign-off edits: $end has no delay cell in $list_file" }
-        set port [get_ports -quiet $end]
-        if {[llength $port]} {
-            if {[get_property $port direction] ne "output"} { error "sign-off edits: $end is no output" }
-            foreach cell $delays {
-                set net [[$block findBTerm $end] getNet]
-                insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_hold -net_name port_hold
-                incr cells
-            }
-        } else {
-            set pin [get_pins -quiet $end]
-            if {![llength $pin]} { error "sign-off edits: $end names no pin or output" }
-            foreach cell $delays {
-                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold -net_name port_hold
-                incr cells
+        set words [lrange $line 1 end]
+        if {![llength $words]} { error "sign-off edits: $end has no delay cell in $list_file" }
+        set cells [expr {[dict exists $hold_ends $end] ? [dict get $hold_ends $end] : {}}]
+        foreach word $words {
+            if {[string index $word 0] eq "-"} {
+                set at [lsearch -exact $cells [string range $word 1 end]]
+                if {$at < 0} { error "sign-off edits: $list_file takes [string range $word 1 end] from $end, which has none" }
+                set cells [lreplace $cells $at $at]
+            } else {
+                lappend cells $word
             }
         }
+        dict set hold_ends $end $cells
         incr ends
     }
     close $handle
     if {!$ends} { error "sign-off edits: $list_file lists no end" }
-    puts "sign-off edits: $list_file: $cells delay cells at $ends ends"
+    puts "sign-off edits: $list_file: $ends ends"
 }
+
+set cells 0
+dict for {end delays} $hold_ends {
+    set port [get_ports -quiet $end]
+    if {[llength $port]} {
+        if {[get_property $port direction] ne "output"} { error "sign-off edits: $end is no output" }
+        foreach cell $delays {
+            set net [[$block findBTerm $end] getNet]
+            insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_hold -net_name port_hold
+            incr cells
+        }
+    } else {
+        set pin [get_pins -quiet $end]
+        if {![llength $pin]} { error "sign-off edits: $end names no pin or output" }
+        foreach cell $delays {
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold -net_name port_hold
+            incr cells
+        }
+    }
+}
+puts "sign-off edits: $cells delay cells at [dict size $hold_ends] ends"
 set result [route_edits $rules]
 puts "sign-off edits: $result"
 

@@ -36,7 +36,7 @@ export SELECT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
 # 48 um gave 498.9 ps of slew at SS in sign-off (commit 29135c4).
 export SELECT_TREE_WIRE     = 20
 export SELECT_TREE_MIN_SIZE = 2
-export SHIFT_HOLD_ENDS     = flow/rxbuf/shift_hold_ends.txt flow/rxbuf/shift_hold_ends_2.txt
+export SHIFT_HOLD_ENDS     = flow/rxbuf/shift_hold_ends.txt flow/rxbuf/shift_hold_ends_2.txt flow/rxbuf/shift_hold_ends_3.txt
 # Most of the west arm is empty. Decap cells fill it first, because one-site fillers gave 4.8
 # million instances there, and sign-off grew to 43 GB on that layout before the machine stopped it.
 export FILL_CELLS          = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
