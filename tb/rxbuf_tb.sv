@@ -1577,6 +1577,7 @@ module rxbuf_tb;
     rebase_minimum();
     final_checks();
     reset_overlaps();
+    events_before_link_reset();
   endtask
 
   // Ports 0 and 1 rebase through CTRL.enable, ports 2 and 3 through a link reset.
@@ -1888,6 +1889,103 @@ module rxbuf_tb;
         break;
       end
       #(10.0);
+    end
+  endtask
+
+  // EVENTS BEFORE A LINK RESET
+  // The link side still runs normally at edges 1 and 2 after its reset pin falls, so an event there
+  // must reach STATUS even though the reset follows at once. A stray end needs fc_ready at 1, and a
+  // beat at edge 2 may already be refused, so the stray end is taken at edge 1 only.
+  task automatic events_before_link_reset();
+    late_event_round(1'b0, 1);
+    late_event_round(1'b0, 2);
+    late_event_round(1'b1, 1);
+  endtask
+
+  // Each port in turn meets its link reset with the event at the given edge, then all come up again.
+  task automatic late_event_round(bit stray_end, int edge_number);
+    logic [31:0] status;
+    int unsigned epochs [PORTS];
+    int unsigned both_bits;
+    int status_bit;
+    int other_bit;
+    string event_name;
+    realtime give_up;
+
+    both_bits = (1 << ST_FRAMING) | (1 << ST_BEAT_DROP);
+    if (stray_end) begin
+      status_bit = ST_FRAMING;
+      other_bit = ST_BEAT_DROP;
+      event_name = "a stray end";
+    end else begin
+      status_bit = ST_BEAT_DROP;
+      other_bit = ST_FRAMING;
+      event_name = "a dropped beat";
+    end
+    event_name = $sformatf("%s at edge %0d after the link reset pin fell", event_name, edge_number);
+    for (int p = 0; p < PORTS; p++) begin
+      epochs[p] = models[p].epoch;
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      // fc_ready and STATUS first
+      if (!stray_end) begin
+        apb_write(port_reg(p, REG_CTRL), 0);
+      end
+      apb_write(port_reg(p, REG_STATUS), both_bits);
+      models[p].status_expect &= ~both_bits;
+      models[p].status_maybe &= ~both_bits;
+      give_up = $realtime + 500.0;
+      @(negedge pclk[p]);
+      while (fc_ready[p] !== stray_end && $realtime < give_up) begin
+        @(negedge pclk[p]);
+      end
+
+      // The pin falls at a falling edge of pclk, half a cycle from the rising edges either side. The
+      // link model puts the beat on the bus at the first rising edge after the request.
+      if (stray_end) begin
+        poke_frame[p] = 1;
+      end else begin
+        poke_beat[p] = 1'b1;
+      end
+      if (edge_number == 1) begin
+        @(negedge pclk[p]);
+      end
+      pclk_rst_n[p] = 1'b0;
+      repeat (edge_number - 1) begin
+        @(negedge pclk[p]);
+      end
+      if (rx_valid[p] !== 1'b1 || fc_ready[p] !== stray_end) begin
+        fail($sformatf("port %0d: rx_valid %b and fc_ready %b at edge %0d after the link reset pin fell", p,
+                       rx_valid[p], fc_ready[p], edge_number));
+      end
+
+      // link reset of ten cycles
+      repeat (10) begin
+        @(negedge pclk[p]);
+      end
+      pclk_rst_n[p] = 1'b1;
+      if (!stray_end) begin
+        apb_write(port_reg(p, REG_CTRL), 1);
+      end
+    end
+
+    // up again and checked
+    wait_partners_again(epochs, 3000.0);
+    repeat (8) begin
+      @(posedge apb_clk);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      apb_read(port_reg(p, REG_STATUS), status);
+      if (status[status_bit] !== 1'b1) begin
+        fail($sformatf("port %0d: STATUS bit %0d clear after %s", p, status_bit, event_name));
+      end
+      if (status[other_bit] !== 1'b0) begin
+        fail($sformatf("port %0d: STATUS bit %0d set after %s alone", p, other_bit, event_name));
+      end
+      apb_write(port_reg(p, REG_STATUS), both_bits);
+      models[p].status_expect &= ~both_bits;
+      models[p].status_maybe &= ~both_bits;
     end
   endtask
 
