@@ -130,14 +130,12 @@ module rxbuf_port_link #(
   logic [E-1:0]       chk_end_bad;
   logic               chk_clk;
 
+  // The check stage keeps no reset of its own, so that a beat sampled at the
+  // last edge before a link reset takes hold is still judged and its drop
+  // counted. The input stage is reset, so the stage is empty one edge later.
   always_ff @(posedge pclk) begin
-    if (!pclk_rst_n) begin
-      chk_valid <= 1'b0;
-      chk_accept <= 1'b0;
-    end else begin
-      chk_valid <= in_valid;
-      chk_accept <= in_accept;
-    end
+    chk_valid <= in_valid;
+    chk_accept <= in_accept;
   end
 
   rxbuf_clock_gate u_chk_gate (
