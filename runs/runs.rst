@@ -16,7 +16,9 @@ but the timing audit's four, on commit 29135c4; the top's overflow is that of th
 Run 017's rows are the partition's whole run and the top's sign-off in three partial runs of
 every check but the timing audit's four, on commit 68b9420. Run 018 is the top's whole run on the same layout,
 alone on the machine, stopped in its timing audit before it wrote its report: its checks that
-ended passed, and it gives no figures.
+ended passed, and it gives no figures. Run 019's rows are the partition's whole run and the top's
+sign-off in parts on commit cbf82a7, after two RTL changes laid out both levels again; the top's
+DRC is the router's count.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +257,21 @@ ended passed, and it gives no figures.
      -
      - 0 (deck)
      -
+   * - 019
+     - rxbuf_port
+     - two RTL changes for the bench's resets run (commits 2d05b2c, cbf82a7), laid out again, whole sign-off run
+     - 34.8
+     - 0
+     - -50.4 (shift, FF)
+     - 0
+     - 0
+     - 14,363
+   * - 019
+     - rxbuf
+     - laid out again on the new partition, third shift hold list made for the layout before, sign-off in parts
+     - -19.7
+     - -19.7
+     - -31.9 (shift, SS)
+     - 0
+     - 6,181 (router)
+     - 213,728

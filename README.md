@@ -14,55 +14,63 @@ the link as Gray-coded counters. `SLOTS` (TLP starts per beat) is 2.
 
 ![Routed partition: nine crossing macros in one row, link inputs along the south edge](doc/rxbuf_port_routed.png)
 
-The pictures are the routed layouts of commit `68b9420`, both levels
+The pictures are the routed layouts of commit `cbf82a7`, both levels
 (`make doc/rxbuf_routed.png doc/rxbuf_port_routed.png` draws them).
 
-**Status: the partition is signed off, the top is not.** Both levels are routed to GDS at full
-size. The partition's whole sign-off run in both modes and every corner ends in `SIGNOFF PASS`
-(run 017). At the top, on the layout of commit `68b9420`, every check but the four of the timing
-audit but goals passes in three partial sign-off runs (run 017), drc, lvs, slack, electrical,
-ir and size among them, with func setup +14.3 ps at SS and hold +4.1 ps at FF. A whole run of the top
-cannot end within a session here: its timing audit traces the 5,688 ports one at a time, and in
-run 018, a whole run alone on the machine, the func audit's two passes took about 2 h 50 min
-after 72 minutes of timing, with the shift audit's two still to come when the run was stopped.
-Those four checks (sdc, constrained, exceptions, clocks) stand as `tool:` rows in
+**Status: neither level is signed off on the current layout.** Two RTL changes (below) laid
+out both levels again, at full size and to GDS. On the layout of commit `cbf82a7` (run 019; the
+commits since then change documents and the pending list only) the partition's whole sign-off
+run passes every check but slack: shift hold misses by up to 50.4 ps at FF at four synchronizer
+first stages. At the top, sign-off's timing misses func setup by 19.7 ps at SS and shift hold by
+up to 31.9 ps at SS (10 to 16 ends a corner), at read request, descriptor ready and APB write
+data inputs, because the routed stage's shift hold lists were made for the layout before.
+Every other top check that ended passes (run 019). The partition's layout of `2d05b2c` met its
+shift hold, and the top's layout of `ec9ddfa` with its third list met func setup and shift hold
+at SS and TT (run 019). A whole run
+of the top cannot end within a session here: its timing audit traces the 5,688 ports one at a
+time, and in run 018, a whole run alone on the machine, the func audit's two passes took about
+2 h 50 min after 72 minutes of timing, with the shift audit's two still to come when the run was
+stopped. Those four checks (sdc, constrained, exceptions, clocks) stand as `tool:` rows in
 `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen at commit `e5435a7`, the last commit that changed `rtl/`. The
-runs of this milestone called for no RTL change. From now on an RTL change needs a reason from
-a report, a review or a failing test, given in its commit message.
+**RTL freeze.** The RTL was frozen at commit `e5435a7`. Two directed checks of the bench's resets
+run then failed, and the RTL changed twice, each change with its reason in its commit message:
+`2d05b2c` (overlapping short resets set STATUS bits 5 and 6 with no event) and `cbf82a7` (a beat
+dropped at the second edge after a link reset pin falls did not set STATUS bit 6). `cbf82a7` is
+the last commit that changed `rtl/`. An RTL change still needs a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
-The partition's figures come from its layout of commit `68b9420` (the same as that of `29135c4`)
-and its whole run (run 017). The top's come from its layout of commit `68b9420`, built at eight
-threads, and from the sign-off runs of run 017 on it. Timing is at the slow corner (SS) for setup and at every corner for hold, with
-5% OCV and extracted wires; at the top the partition is its timing views, and flat timing
-(`make flat`) takes its netlist and parasitics instead. Figures of paths through the payload
-macros and register files rest on their typical-only views and are estimates.
+All figures come from the layouts of commit `cbf82a7`, both levels built at eight threads, and
+from the sign-off runs of run 019 on them (the partition's whole run; the top in parts). Timing
+is at the slow corner (SS) for setup and at every corner for hold, with 5% OCV and extracted
+wires; at the top the partition is its timing views, and flat timing (`make flat`) takes its
+netlist and parasitics instead. Figures of paths through the payload macros and register files
+rest on their typical-only views and are estimates.
 
 | Target | Limit | rxbuf_port | rxbuf | Source |
 |---|---|---|---|---|
-| Setup slack, func | >= 0 | +48.1 ps (SS) | +14.3 ps (SS); +2.2 ps flat; -40.5 ps in the layout tool (open) | sign-off slack; `make flat`; `make routed` |
-| Hold slack, every corner, both modes | >= 0 | +4.8 ps (FF) | met in both modes (+4.1 ps, shift at FF); flat: func met, shift -35.6 / -33.6 / -62.6 ps at SS / TT / FF at fc outputs (open) | sign-off slack; `make flat` |
-| DRC | 0 | 0 (deck on 51 of 255 windows) | 0 (deck on 938 of the die's 4,686 windows) | sign-off drc |
-| LVS | clean | pass | pass | sign-off lvs |
-| Router violations | 0 | 0 | 6,178 in the router's own count, all between the notch pins and the notch (open); sign-off routing finds none | `make routed` |
+| Setup slack, func | >= 0 | +34.8 ps (SS) | -19.7 ps (SS, open); flat -20.9 ps (open); -3.7 ps in the layout tool (open) | sign-off slack; `make flat`; `make routed` |
+| Hold slack, every corner, both modes | >= 0 | func met; shift -30.8 / -41.8 / -50.4 ps at SS / TT / FF (open) | func met (+7.5 ps at FF); shift -31.9 / -19.1 / -19.5 ps at SS / TT / FF (open); flat: func met, shift -200.1 / -188.9 / -183.5 ps (open) | sign-off slack; `make flat` |
+| DRC | 0 | 0 (deck on 55 of 272 windows) | 0 (deck on 938 of 4,686 windows) | sign-off drc |
+| LVS | clean | pass | not ended in run 019 (passed on the layout of `68b9420`, run 017) | sign-off lvs |
+| Router violations | 0 | 0 | 6,181 in the router's own count (open) | `make routed` |
 | Slew at every pin | 320 ps at SS | met | met | sign-off electrical |
-| Hold buffers per level | < 6% of cell area | 1.97% | 5.84% | `make targets` |
-| core_clk insertion, own level | 300 ps partition (budget) | 236.5 ps | 566.2 ps at the top's registers, 289.5 to 301.8 ps at the partition pins | `make clocks` |
-| core_clk insertion across levels | <= 650 ps | | 566.2 ps | `make clocks-flat` |
-| core_clk skew | 60 ps in a partition, 120 ps across levels | 23.7 ps | 109.6 ps | `make clocks`, `make clocks-flat` |
-| pclk insertion and skew | 380 ps, 60 ps | 133.6 ps, 6.1 ps | at most 232.3 ps; at most 22.0 ps across levels | `make clocks`, `make clocks-flat` |
-| SLVT share | <= 35% of cells | 10.6% | 13.1% | `make targets` |
-| Partition utilization | 60% (58 to 62) | 58.4% | | `make targets` |
+| Hold buffers per level | < 6% of cell area | 1.78% | 4.98% | `make targets` |
+| core_clk insertion, own level | 300 ps partition (budget) | 243.1 ps | 576.9 ps at the top's registers | `make clocks` |
+| core_clk insertion across levels | <= 650 ps | | 576.9 ps | `make clocks-flat` |
+| core_clk skew | 60 ps in a partition, 120 ps across levels | 30.2 ps | 100.6 ps | `make clocks`, `make clocks-flat` |
+| pclk insertion and skew | 380 ps, 60 ps | 136.7 ps, 7.0 ps | at most 221.2 ps; at most 19.0 ps across levels | `make clocks`, `make clocks-flat` |
+| SLVT share | <= 35% of cells | 10.2% | 13.8% | `make targets` |
+| Partition utilization | 60% (58 to 62) | 58.3% | | `make targets` |
 | Top channels | <= 12 um | | 11.95 um | `make targets` |
-| Static IR drop | 0.5% partition, 1.5% top | met | VDD 1.33% (9.3 mV), VSS 1.43%; 633.2 mW in all | sign-off ir |
-| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7; sign-off routing passes | sign-off routing; `make check` |
+| Static IR drop | 0.5% partition, 1.5% top | met | not ended in run 019 (VDD 1.33%, VSS 1.43% on the layout of `68b9420`, run 017) | sign-off ir |
+| Routing layers | M6 partition, M7 top | M2 to M6 | M2 to M7; sign-off routing not ended in run 019 | sign-off routing; `make check` |
 | Throughput `bench_rx_gbps` | >= 506 | 507.4 | 507.4 | bench `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass | pass | sign-off mutants |
 | Line and branch coverage | 90% | pass | pass | sign-off coverage |
-| Cells, buffers and ties aside | 105,000 at the top | 58,786 | 100,821 | sign-off size, synthesized netlist |
+| Cells, buffers and ties aside | 105,000 at the top | 58,776 | 100,880 | sign-off size, synthesized netlist |
 
 ## What is closed and what is open
 
@@ -72,58 +80,65 @@ Closed, each by a run that passes:
   to M6, top to M7), filled and merged to GDS at full size; the partition's LEF and one Liberty
   view a corner (SS, TT, FF), each written in a session of its own from an SDC without driving
   cells.
-- The partition's whole sign-off run, both modes and every corner (run 017): `SIGNOFF PASS`, 28
-  checks passed.
-- At the top, on the final layout of `68b9420` (run 017, three partial runs): lock, size,
-  design, bench, structure, coverage, placement, equiv, crossings, rtl, gatesim, grid, mutants,
-  drc (938 windows), lvs, parasitics, corners, slack, electrical, routing, macros, power, ir
-  and levels pass; frozen, rebuilt, antenna and faults have nothing to judge. Goals could not
-  judge its one figure, bench_rx_gbps, in the part run without the bench, and so failed there
-  (it passed in run 016 on the same RTL and bench). Func setup is
-  +14.3 ps at SS, hold +4.1 ps at FF in shift, and every slew within 320 ps.
-- The top's clock trees: core_clk insertion 566.2 ps and skew 109.6 ps across the levels, pclk
-  trees within 232.3 ps and 22.0 ps (`make clocks clocks-flat`).
-- The top's hold buffers (5.84% of cell area), SLVT share and channels (`make targets`).
-- Flat func setup (+2.2 ps) and hold at SS, TT and FF (`make flat`); the partition's
-  synchronizer first stages, which missed shift hold in flat timing by 57.7 ps at FF in run 015,
-  now meet it.
-- Equivalence of each level's routed netlist with its RTL (`make equiv`).
-- Scan: 20 partition chains and 32 top chains of at most 1,000 flops, each within one clock root
-  and level (`make check`), none ending on a synchronizer's first stage (sign-off crossings at
-  both levels), and the scan shift simulation through every chain of both levels (`make
-  scan-shift`, in CI).
+- The partition's whole sign-off run on `cbf82a7` (run 019): every check passes but slack, 26 in
+  all, bench, coverage, mutants, crossings, electrical, drc (55 windows), lvs and ir among them.
+- At the top on `cbf82a7` (run 019, in parts): lock, size, design, bench, structure, coverage,
+  placement, equiv, crossings, rtl, gatesim, grid, mutants, goals and electrical pass; frozen,
+  rebuilt and antenna have nothing to judge. Drc passes on 938 of the die's 4,686 windows. Lvs, ir, routing, parasitics, corners,
+  power, macros and faults had not ended when the session's runs were stopped, and levels
+  cannot pass while the partition's whole run fails.
+- Overlapping short resets and events at the last normal edges before a link reset, in the
+  bench's resets run, after the RTL changes of `2d05b2c` and `cbf82a7`.
+- The clock trees: core_clk insertion 576.9 ps and skew 100.6 ps across the levels, pclk trees
+  within 221.2 ps and 19.0 ps (`make clocks clocks-flat`).
+- Hold buffers (1.78% and 4.98% of cell area), SLVT share, utilization and channels (`make
+  targets`). Flat func hold at SS, TT and FF (`make flat`).
+- Scan: 20 partition chains and 112 top chains of at most 1,000 flops, each within one clock
+  root and level (`make check`), none ending on a synchronizer's first stage (sign-off
+  crossings at both levels), and the scan shift simulation through every chain of both levels
+  (`make scan-shift`, in CI).
 - Scan capture isolation at both levels (`make scan-capture`, in CI): with `scan_en` low,
   random `scan_in` changes no flop and no output against a copy with `scan_in` held low, with
   the clock gates on their own enables and held open. The functional constraints' multicycle
   paths from `scan_in` rest on it.
-- Four-state simulation after reset on RTL and the routed netlists (`make fourstate`, in CI).
+- Equivalence of each level's routed netlist with its RTL (`make equiv`) and the four-state
+  simulation after reset on RTL and the routed netlists (`make fourstate`), both in CI.
 - Early sign-off on both placed DEFs (sdc, constrained and exceptions of the top among them), the
-  floorplan and scan check, the bump plan check.
+  floorplan and scan check, the bump plan check (in CI).
 
 Open (the misses of checks stand in `signoff/pending` with their figures):
 
+- The partition's shift hold at four synchronizer first stages: -30.8, -41.8 and -50.4 ps at
+  SS, TT and FF. The tree stage's shift hold repair met them with 130 ps of hold uncertainty, yet
+  the routed layout holds no delay cell on these paths, and the partition has no routed shift
+  hold repair. The layout of `2d05b2c` met them. Why the cells are missing has not been read.
+- The top's func setup (-19.7 ps at SS, one read request input) and shift hold (-31.9, -19.1 and
+  -19.5 ps at SS, TT and FF, at read request, descriptor ready and APB write data inputs). The
+  routed stage's port hold edits come from lists of sign-off's shift hold misses
+  (`flow/hold_ends.py`), and a list holds only for the layout that it was made from. The third
+  list, from the timing of `ec9ddfa`, took that layout to +12.5 ps of func setup and +2.9 ps of
+  shift hold at SS (run 019, FF not measured), and then `cbf82a7` laid out both levels again. A
+  fourth list from run 019's timing is the next step.
+- Flat shift hold: -200.1, -188.9 and -183.5 ps at SS, TT and FF, at the partitions'
+  synchronizer first stages. Beside the partition's own misses, the shift clock reaches each
+  partition's pclk pin 45 to 88 ps before its core_clk pin at FF, and the two branches ahead of
+  the pins carry 5% OCV that the partition's own timing, with one clock at both pins, takes as
+  common. Flat func setup is -20.9 ps at SS, at the same input as sign-off's.
 - The top's whole sign-off run (`tool:` rows): its timing audit traces each of the 5,688 ports
   alone, before and after the exceptions, in each mode, in one single-threaded session a mode
   and the modes in series. In run 018, a whole run with nothing else on the machine, the six
   timing sessions took 72 minutes and the func audit's two passes about 2 h 50 min; the shift
   audit's two passes were left when the run was stopped before the session's landing, so a
-  whole run needs about 7 to 8 h. Every other check that ended in run 018 passed; ir, routing,
-  levels, goals and faults had not reported when it was stopped (all but goals passed in run
-  017, and goals in run 016). The sdc, constrained, exceptions and clocks checks have not
+  whole run needs about 7 to 8 h. The sdc, constrained, exceptions and clocks checks have not
   judged the routed top; the early sign-off of the placed top (in CI) judges the same SDC for
-  the first three, and `make clocks clocks-flat` measures insertion and skew. Record did not
-  run at the top, since it needs a whole run.
-- The routed stage's port hold edits come from lists of sign-off's shift hold misses
-  (`flow/hold_ends.py`, from the timing of `f4dea09` and of `9693f34`). A list holds only for the
-  layout that it was made from, so a change before the routed stage needs new lists.
-- The layout tool's own func setup of the routed top reads -40.5 ps at descriptor ready inputs,
-  where sign-off gives +14.3 ps or more: it times an input against one reference register for
-  both corners, sign-off against the nearest to the mean at each corner.
-- Flat shift hold: -35.6, -33.6 and -62.6 ps at SS, TT and FF, at fc outputs only, which
-  sign-off meets: the layout tool counts an output's hold budget from its reference register's
-  late arrival with the hold uncertainty, sign-off from the early arrival without it.
-- The router's 6,178 violations between the notch pins and the notch (sign-off routing and drc
-  pass).
+  the first three, and `make clocks clocks-flat` measures insertion and skew. Levels did not run
+  at the top in run 019, since the partition's whole run did not pass, and record needs a whole
+  run.
+- The layout tool's own func setup of the routed top reads -3.7 ps: it times an input against
+  one reference register for both corners, sign-off against the nearest to the mean at each
+  corner.
+- The router's 6,181 violations at the top. On the layouts before, all lay between the notch
+  pins and the notch; their places on this layout were not read again.
 - Surviving mutants. At the top: an aligner end-of-packet lane condition stuck at 1
   (`rxbuf_port_align.sv:148`), which changes only lane 0's end dword where nothing reads it; the
   credit export counter's link reset (`rxbuf_port_credit_export.sv:31`), which only lengthens the
@@ -132,21 +147,19 @@ Open (the misses of checks stand in `signoff/pending` with their figures):
   domains are in reset, when no read can start. In the partition: an nblk bit that no legal
   stream reaches, a clock gate inverted on one entry (invisible without delays), the tail
   beats of a dropped TLP, which change nothing at the core (the last needs the interface
-  specification to say whether a discarded tail beat sets STATUS bit 6), the reset of the NP
-  list's tail pointer (`rxbuf_desc_queue.sv:180`), which is written by the first push after a
-  reset before anything reads it, and the reset of `abort_valid` (`rxbuf_desc_abort.sv:117`),
-  which without it can rise only in the first cycle of a core reset, while the top's register
-  that takes it is held by the same reset, which lasts at least two cycles.
-- A directed simulation outside the bench found short overlapping resets setting STATUS bits 5
-  and 6 on every port with no beat offered: link resets held low while core_rst_n pulses low
-  for 0.2 or 3 ns, or core_rst_n falling one core cycle before the link resets rise. The core
-  side's event count reload appears to end before the link side's count clear crosses. The
-  interface specification lets any reset fall at any time and sets a minimum width only at
-  power-on; either it gains a minimum reset width, or the RTL changes. No bench run checks this
-  yet.
+  specification to say whether a discarded tail beat sets STATUS bit 6), the core side's reload
+  of an event count while both sides are in reset (`rxbuf_port_cdc_event.sv:84`), which matters
+  only when a power-on reset is shorter than the specified four cycles of the slowest clock,
+  the reset of the NP list's tail pointer (`rxbuf_desc_queue.sv:180`), which is written by the
+  first push after a reset before anything reads it, and the reset of `abort_valid`
+  (`rxbuf_desc_abort.sv:117`), which without it can rise only in the first cycle of a core
+  reset, while the top's register that takes it is held by the same reset, which lasts at least
+  two cycles.
+- The bench's resets run now ends about 6 us before its 60 us watchdog, and the bench prints
+  only its first 40 errors, which can hide later ones.
 - The framing interrupt check of the malformed run has a margin of one APB cycle.
-- The sign-off DRC deck ran on 51 of the partition's 255 windows and on 938 of the
-  top's 4,686 (run 017); a fault elsewhere would not be seen.
+- The sign-off DRC deck ran on 55 of the partition's 272 windows (run 019) and on 938 of the top's 4,686 (run 019);
+  a fault elsewhere would not be seen.
 - Power and IR drop of the register files and payload macros rest on typical-only views and are
   estimates.
 - The header credits limit the rate of small TLPs (design review S1).
