@@ -17,6 +17,7 @@ module rxbuf_desc
   input  logic [128*SLOTS+127:0] tlp_hdr,
   input  logic [32*SLOTS+31:0]   tlp_ecrc,
   input  logic [3*SLOTS+2:0]     tlp_nblk,
+  input  logic [1:0]             tlp_late,
 
   // BLOCK ALLOCATION AND ABORT
   input  logic [1:0]             alloc_valid,
@@ -66,6 +67,7 @@ module rxbuf_desc
 
   // INTAKE
   logic [LANES-1:0]     intake_valid;
+  logic [1:0]           intake_late;
   logic [LANES-1:0]     intake_commit;
   logic [3*LANES-1:0]   intake_tag;
   logic [2*LANES-1:0]   intake_class;
@@ -76,12 +78,14 @@ module rxbuf_desc
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       intake_valid <= '0;
+      intake_late <= '0;
       intake_commit <= '0;
       intake_tag <= '0;
       intake_class <= '0;
       intake_nblk <= '0;
     end else begin
       intake_valid <= tlp_valid;
+      intake_late <= tlp_late;
       intake_commit <= tlp_commit;
       intake_tag <= tlp_tag;
       intake_class <= tlp_class;
@@ -122,21 +126,41 @@ module rxbuf_desc
 
   // WAIT FOR THE BLOCK NUMBERS
   // The alloc result of a record's last block is in the input register at the
-  // latest four cycles after the record left the aligner (a carried block comes
-  // a cycle after its record), which is the link stage, so the link reads the
-  // staging table together with that cycle's results.
+  // latest three cycles after the record left the aligner, which is the link
+  // stage, so the link reads the staging table together with that cycle's
+  // results. A carried block comes one or two cycles after its record, as
+  // tlp_late says. Such records, and the records behind them, pass through one
+  // or two late stages, and a stage drops out again at a cycle without records,
+  // so the order of the records is kept.
   logic [LANES-1:0]   wait_valid;
+  logic [1:0]         wait_late;
   logic [LANES-1:0]   wait_commit;
   logic [3*LANES-1:0] wait_tag;
   logic [2*LANES-1:0] wait_class;
   logic [3*LANES-1:0] wait_nblk;
   logic [5*LANES-1:0] wait_entry;
+  logic               late_used;
   logic [LANES-1:0]   late_valid;
+  logic               late_twice;
   logic [LANES-1:0]   late_commit;
   logic [3*LANES-1:0] late_tag;
   logic [2*LANES-1:0] late_class;
   logic [3*LANES-1:0] late_nblk;
   logic [5*LANES-1:0] late_entry;
+  logic [LANES-1:0]   once_valid;
+  logic               once_twice;
+  logic [LANES-1:0]   once_commit;
+  logic [3*LANES-1:0] once_tag;
+  logic [2*LANES-1:0] once_class;
+  logic [3*LANES-1:0] once_nblk;
+  logic [5*LANES-1:0] once_entry;
+  logic               later_used;
+  logic [LANES-1:0]   later_valid;
+  logic [LANES-1:0]   later_commit;
+  logic [3*LANES-1:0] later_tag;
+  logic [2*LANES-1:0] later_class;
+  logic [3*LANES-1:0] later_nblk;
+  logic [5*LANES-1:0] later_entry;
   logic [LANES-1:0]   link_stage_valid;
   logic [LANES-1:0]   link_stage_commit;
   logic [3*LANES-1:0] link_stage_tag;
@@ -144,20 +168,54 @@ module rxbuf_desc
   logic [3*LANES-1:0] link_stage_nblk;
   logic [5*LANES-1:0] link_stage_entry;
 
+  // First late stage
+  assign late_used = (late_valid != '0) || ((wait_late != 2'd0) && (wait_valid != '0));
+
+  always_comb begin
+    if (late_used) begin
+      once_valid = late_valid;
+      once_twice = late_twice;
+      once_commit = late_commit;
+      once_tag = late_tag;
+      once_class = late_class;
+      once_nblk = late_nblk;
+      once_entry = late_entry;
+    end else begin
+      once_valid = wait_valid;
+      once_twice = wait_late == 2'd2;
+      once_commit = wait_commit;
+      once_tag = wait_tag;
+      once_class = wait_class;
+      once_nblk = wait_nblk;
+      once_entry = wait_entry;
+    end
+  end
+
+  // Second late stage
+  assign later_used = (later_valid != '0) || (once_twice && (once_valid != '0));
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       wait_valid <= '0;
+      wait_late <= '0;
       wait_commit <= '0;
       wait_tag <= '0;
       wait_class <= '0;
       wait_nblk <= '0;
       wait_entry <= '0;
       late_valid <= '0;
+      late_twice <= 1'b0;
       late_commit <= '0;
       late_tag <= '0;
       late_class <= '0;
       late_nblk <= '0;
       late_entry <= '0;
+      later_valid <= '0;
+      later_commit <= '0;
+      later_tag <= '0;
+      later_class <= '0;
+      later_nblk <= '0;
+      later_entry <= '0;
       link_stage_valid <= '0;
       link_stage_commit <= '0;
       link_stage_tag <= '0;
@@ -166,23 +224,40 @@ module rxbuf_desc
       link_stage_entry <= '0;
     end else begin
       wait_valid <= intake_valid;
+      wait_late <= intake_late;
       wait_commit <= intake_grant;
       wait_tag <= intake_tag;
       wait_class <= intake_class;
       wait_nblk <= intake_nblk;
       wait_entry <= intake_entry;
-      late_valid <= wait_valid;
+      late_valid <= late_used ? wait_valid : '0;
+      late_twice <= wait_late == 2'd2;
       late_commit <= wait_commit;
       late_tag <= wait_tag;
       late_class <= wait_class;
       late_nblk <= wait_nblk;
       late_entry <= wait_entry;
-      link_stage_valid <= late_valid;
-      link_stage_commit <= late_commit;
-      link_stage_tag <= late_tag;
-      link_stage_class <= late_class;
-      link_stage_nblk <= late_nblk;
-      link_stage_entry <= late_entry;
+      later_valid <= later_used ? once_valid : '0;
+      later_commit <= once_commit;
+      later_tag <= once_tag;
+      later_class <= once_class;
+      later_nblk <= once_nblk;
+      later_entry <= once_entry;
+      if (later_used) begin
+        link_stage_valid <= later_valid;
+        link_stage_commit <= later_commit;
+        link_stage_tag <= later_tag;
+        link_stage_class <= later_class;
+        link_stage_nblk <= later_nblk;
+        link_stage_entry <= later_entry;
+      end else begin
+        link_stage_valid <= once_valid;
+        link_stage_commit <= once_commit;
+        link_stage_tag <= once_tag;
+        link_stage_class <= once_class;
+        link_stage_nblk <= once_nblk;
+        link_stage_entry <= once_entry;
+      end
     end
   end
 

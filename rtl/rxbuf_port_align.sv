@@ -49,13 +49,19 @@ module rxbuf_port_align
   output logic [2*LANES-1:0]     tlp_class,
   output logic [128*LANES-1:0]   tlp_hdr,
   output logic [32*LANES-1:0]    tlp_ecrc,
-  output logic [3*LANES-1:0]     tlp_nblk
+  output logic [3*LANES-1:0]     tlp_nblk,
+  output logic [1:0]             tlp_late    // cycles by which a block of these records is late
 );
 
   localparam int EVENTS = SLOTS + 2;             // blocks a beat can complete
   localparam int COUNT_BITS = $clog2(EVENTS + 1);
   localparam int PHASE_BITS = 2;
-  localparam int CARRY = 2;                      // blocks a beat can leave to the next cycle
+
+  // Blocks left over for the next cycles. Carried blocks that find no slot in the next cycle
+  // are carried once more, so their records are linked up to two cycles late. With three
+  // starts a beat a tag comes back one cycle sooner, which leaves room for one cycle only.
+  localparam int CARRY = (SLOTS > 2) ? 2 : 4;
+  localparam int CARRY_BITS = $clog2(CARRY + 1);
 
   typedef logic signed [7:0] position_t;         // dword position from dword 0 of the beat
 
@@ -364,7 +370,6 @@ module rxbuf_port_align
   logic [4:0]           event_count [EVENTS];
   logic [LANE_BITS-1:0] event_lane  [EVENTS];
   logic [COUNT_BITS-1:0] event_total;
-  logic [1:0]           older_total;             // blocks that reach into the beat before
 
   always_comb begin
     event_valid[0] = lane0_full;
@@ -388,7 +393,6 @@ module rxbuf_port_align
     for (int j = 0; j < EVENTS; j++) begin
       event_total = event_total + COUNT_BITS'(event_valid[j]);
     end
-    older_total = 2'(event_valid[0] && !event_start[0][4]) + 2'(event_valid[1] && !event_start[1][4]);
   end
 
   // Records of this beat, before the credit check
@@ -488,9 +492,8 @@ module rxbuf_port_align
   logic                  b_valid;
   logic [PHASE_BITS-1:0] b_phase;
   logic [COUNT_BITS-1:0] b_total;
-  logic [1:0]            b_older_total;
-  logic [1:0]            carry_total;            // blocks carried into this cycle
-  logic [1:0]            carry_next_total;
+  logic [CARRY_BITS-1:0] carry_total;            // blocks carried into this cycle
+  logic [CARRY_BITS-1:0] carry_next_total;
   logic [EVENTS-1:0]     b_event_valid;
   logic [4:0]            b_event_start [EVENTS];
   logic [4:0]            b_event_count [EVENTS];
@@ -505,6 +508,8 @@ module rxbuf_port_align
   logic [2:0]            b_lane_blocks [LANES];
   logic                  b_open_after;
   logic [LANE_BITS-1:0]  b_open_lane;
+  logic [511:0]          b_older;
+  logic [511:0]          b_old;
   logic [511:0]          b_prev;
   logic [511:0]          b_cur;
   logic                  b_clk;
@@ -523,13 +528,11 @@ module rxbuf_port_align
       b_open_lane   <= '0;
     end else if (stall) begin
       b_phase <= b_phase + 1'b1;
-      stall   <= (int'(carry_total) + int'(b_older_total) > 2 * (int'(b_phase) + 2))
-              || (int'(carry_total) + int'(b_total) > 2 * (int'(b_phase) + 2) + CARRY);
+      stall   <= int'(carry_total) + int'(b_total) > 2 * (int'(b_phase) + 2) + CARRY;
     end else begin
       b_valid       <= a2_valid;
       b_phase       <= '0;
-      stall         <= a2_valid && ((int'(carry_next_total) + int'(older_total) > 2)
-                                 || (int'(carry_next_total) + int'(event_total) > 2 + CARRY));
+      stall         <= a2_valid && (int'(carry_next_total) + int'(event_total) > 2 + CARRY);
       b_event_valid <= a2_valid ? event_valid : '0;
       b_lane_valid  <= a2_valid ? a2_lane_valid : '0;
       b_lane_end    <= a2_valid ? a2_lane_end : '0;
@@ -548,7 +551,6 @@ module rxbuf_port_align
 
   always_ff @(posedge b_clk) begin
     b_total       <= event_total;
-    b_older_total <= older_total;
     b_event_start <= event_start;
     b_event_count <= event_count;
     b_event_lane  <= event_lane;
@@ -561,7 +563,8 @@ module rxbuf_port_align
     end
   end
 
-  // The window holds the beat before B's beat, so only real beats move it.
+  // The window holds three beats before B's beat, so only real beats move it. The two oldest
+  // serve only carried blocks.
   rxbuf_clock_gate u_b_data_gate (
     .clk         (core_clk),
     .enable      (advance && a2_valid && !a2_cut),
@@ -570,8 +573,10 @@ module rxbuf_port_align
   );
 
   always_ff @(posedge b_data_clk) begin
-    b_prev <= b_cur;
-    b_cur  <= a2_data;
+    b_older <= b_old;
+    b_old   <= b_prev;
+    b_prev  <= b_cur;
+    b_cur   <= a2_data;
   end
 
   // Tags
@@ -621,20 +626,23 @@ module rxbuf_port_align
   end
 
   // Two block slots a cycle, taken in link order: first the carried blocks, then the kept events.
-  // Blocks that find no slot in the last cycle of their beat are carried to the next cycle, in
-  // which their beat is the older half of the window. A block that reaches into the beat before
-  // cannot be carried, so the stall rule lets only blocks that lie in B's beat be left over.
+  // Blocks that find no slot in the last cycle of their beat are carried to the next cycle. A
+  // carried block keeps its start and counts the beats that have entered since, and is rotated
+  // out of the two beats that many places back in the window.
   logic [EVENTS-1:0]     kept_event;
   logic [COUNT_BITS-1:0] event_rank [EVENTS];
   logic [1:0]            slot_valid;
+  logic [1:0]            slot_moved [2];
   logic [4:0]            slot_start [2];
   logic [4:0]            slot_count [2];
   logic [2:0]            slot_tag   [2];
   logic [CARRY-1:0]      carry_valid;
+  logic [1:0]            carry_moved [CARRY];
   logic [4:0]            carry_start [CARRY];
   logic [4:0]            carry_count [CARRY];
   logic [2:0]            carry_tag   [CARRY];
   logic [CARRY-1:0]      carry_next_valid;
+  logic [1:0]            carry_next_moved [CARRY];
   logic [4:0]            carry_next_start [CARRY];
   logic [4:0]            carry_next_count [CARRY];
   logic [2:0]            carry_next_tag   [CARRY];
@@ -642,7 +650,7 @@ module rxbuf_port_align
 
   // The carried blocks come first, so a kept event's place is its rank plus carry_total. The
   // offset is taken from the place, which is formed from registers, to keep the rank chain short.
-  function automatic logic own_place(input int place, input logic [1:0] carried,
+  function automatic logic own_place(input int place, input logic [CARRY_BITS-1:0] carried,
                                      input logic [COUNT_BITS-1:0] rank);
     own_place = (place >= int'(carried)) && (int'(rank) == place - int'(carried));
   endfunction
@@ -659,12 +667,14 @@ module rxbuf_port_align
 
     for (int s = 0; s < 2; s++) begin
       slot_valid[s] = 1'b0;
+      slot_moved[s] = '0;
       slot_start[s] = '0;
       slot_count[s] = '0;
       slot_tag[s]   = '0;
       for (int c = 0; c < CARRY; c++) begin
         if (carry_valid[c] && (c == 2 * int'(b_phase) + s)) begin
           slot_valid[s] = 1'b1;
+          slot_moved[s] = carry_moved[c];
           slot_start[s] = carry_start[c];
           slot_count[s] = carry_count[c];
           slot_tag[s]   = carry_tag[c];
@@ -684,18 +694,29 @@ module rxbuf_port_align
     carry_next_total = '0;
     for (int c = 0; c < CARRY; c++) begin
       carry_next_valid[c] = 1'b0;
+      carry_next_moved[c] = '0;
       carry_next_start[c] = '0;
       carry_next_count[c] = '0;
       carry_next_tag[c]   = '0;
+      for (int k = 0; k < CARRY; k++) begin
+        if (carry_valid[k] && (k == 2 * int'(b_phase) + 2 + c)) begin
+          carry_next_valid[c] = 1'b1;
+          carry_next_moved[c] = carry_moved[k] + 2'(window_moves);
+          carry_next_start[c] = carry_start[k];
+          carry_next_count[c] = carry_count[k];
+          carry_next_tag[c]   = carry_tag[k];
+        end
+      end
       for (int j = 0; j < EVENTS; j++) begin
         if (kept_event[j] && own_place(2 * int'(b_phase) + 2 + c, carry_total, event_rank[j])) begin
           carry_next_valid[c] = 1'b1;
-          carry_next_start[c] = window_moves ? b_event_start[j] - 5'd16 : b_event_start[j];
+          carry_next_moved[c] = 2'(window_moves);
+          carry_next_start[c] = b_event_start[j];
           carry_next_count[c] = b_event_count[j];
           carry_next_tag[c]   = tag_table[b_event_lane[j]];
         end
       end
-      carry_next_total = carry_next_total + 2'(carry_next_valid[c]);
+      carry_next_total = carry_next_total + CARRY_BITS'(carry_next_valid[c]);
     end
   end
 
@@ -711,6 +732,7 @@ module rxbuf_port_align
 
   always_ff @(posedge core_clk) begin
     if (!stall) begin
+      carry_moved <= carry_next_moved;
       carry_start <= carry_next_start;
       carry_count <= carry_next_count;
       carry_tag   <= carry_next_tag;
@@ -724,8 +746,11 @@ module rxbuf_port_align
       .scan_en    (scan_en),
       .in_valid   (slot_valid[s]),
       .in_tag     (slot_tag[s]),
+      .in_moved   (slot_moved[s]),
       .in_start   (slot_start[s]),
       .in_count   (slot_count[s]),
+      .older_beat (b_older),
+      .old_beat   (b_old),
       .prev_beat  (b_prev),
       .cur_beat   (b_cur),
       .out_valid  (blk_valid[s]),
@@ -737,6 +762,7 @@ module rxbuf_port_align
   // STAGE C: RECORDS, PACKED TOWARD LANE 0
   logic [LANES-1:0]      record_valid;
   logic [LANES-1:0]      c_valid;
+  logic [1:0]            c_late;
   logic [LANES-1:0]      c_commit;
   logic [2:0]            c_tag    [LANES];
   logic [1:0]            c_class  [LANES];
@@ -754,12 +780,19 @@ module rxbuf_port_align
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       c_valid  <= '0;
+      c_late   <= '0;
       c_commit <= '0;
       c_tag    <= '{default: '0};
       c_class  <= '{default: '0};
       c_blocks <= '{default: '0};
     end else begin
       c_valid <= record_valid;
+      c_late  <= '0;
+      if (|record_valid && (carry_next_total > CARRY_BITS'(2))) begin
+        c_late <= 2'd2;
+      end else if (|record_valid && (carry_next_total != '0)) begin
+        c_late <= 2'd1;
+      end
       if (|record_valid) begin
         c_commit <= b_lane_commit;
         c_tag    <= lane_tag;
@@ -823,12 +856,14 @@ module rxbuf_port_align
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       tlp_valid  <= '0;
+      tlp_late   <= '0;
       tlp_commit <= '0;
       tlp_tag    <= '0;
       tlp_class  <= '0;
       tlp_nblk   <= '0;
     end else begin
       tlp_valid <= pack_valid;
+      tlp_late  <= c_late;
       if (|c_valid) begin
         tlp_commit <= pack_commit;
         for (int k = 0; k < LANES; k++) begin

@@ -1,4 +1,4 @@
-// Rotates one 64-byte block out of the two-beat window and zeroes its tail.
+// Rotates one 64-byte block out of two beats of the window and zeroes its tail.
 module rxbuf_port_align_rotate (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -6,27 +6,40 @@ module rxbuf_port_align_rotate (
 
   input  logic         in_valid,
   input  logic [2:0]   in_tag,
-  input  logic [4:0]   in_start,   // first dword in the window, 0 to 31
+  input  logic [1:0]   in_moved,   // beats that entered the window after the block's beat
+  input  logic [4:0]   in_start,   // first dword in the two beats, 0 to 31
   input  logic [4:0]   in_count,   // dwords in the block, 1 to 16
-  input  logic [511:0] prev_beat,  // window dwords 0 to 15
-  input  logic [511:0] cur_beat,   // window dwords 16 to 31
+  input  logic [511:0] older_beat,
+  input  logic [511:0] old_beat,
+  input  logic [511:0] prev_beat,
+  input  logic [511:0] cur_beat,
 
   output logic         out_valid,
   output logic [2:0]   out_tag,
   output logic [511:0] out_data
 );
 
-  // FIRST HALF: SHIFT BY 16, 8 AND 4 DWORDS
-  logic [31:0] shift16 [32];
-  logic [31:0] shift8  [24];
-  logic [31:0] shift4  [19];
+  // FIRST HALF: PICK TWO BEATS, SHIFT BY 16, 8 AND 4 DWORDS
+  logic [511:0] low_beat;
+  logic [511:0] high_beat;
+  logic [31:0]  shift16 [32];
+  logic [31:0]  shift8  [24];
+  logic [31:0]  shift4  [19];
+
+  always_comb begin
+    case (in_moved)
+      2'd1:    {high_beat, low_beat} = {prev_beat, old_beat};
+      2'd2:    {high_beat, low_beat} = {old_beat, older_beat};
+      default: {high_beat, low_beat} = {cur_beat, prev_beat};
+    endcase
+  end
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      shift16[k] = in_start[4] ? cur_beat[32*k +: 32] : prev_beat[32*k +: 32];
+      shift16[k] = in_start[4] ? high_beat[32*k +: 32] : low_beat[32*k +: 32];
     end
     for (int k = 16; k < 32; k++) begin
-      shift16[k] = cur_beat[32*(k-16) +: 32];
+      shift16[k] = high_beat[32*(k-16) +: 32];
     end
 
     for (int k = 0; k < 24; k++) begin

@@ -100,6 +100,7 @@ module rxbuf_port_core
   logic [128*LANES-1:0] tlp_hdr;
   logic [32*LANES-1:0]  tlp_ecrc;
   logic [3*LANES-1:0]   tlp_nblk;
+  logic [1:0]           tlp_late;
   logic                 rel_desc_valid;
   logic [1:0]           rel_desc_class;
 
@@ -143,7 +144,8 @@ module rxbuf_port_core
     .tlp_class     (tlp_class),
     .tlp_hdr       (tlp_hdr),
     .tlp_ecrc      (tlp_ecrc),
-    .tlp_nblk      (tlp_nblk)
+    .tlp_nblk      (tlp_nblk),
+    .tlp_late      (tlp_late)
   );
 
   rxbuf_desc #(
@@ -159,6 +161,7 @@ module rxbuf_port_core
     .tlp_hdr        (tlp_hdr),
     .tlp_ecrc       (tlp_ecrc),
     .tlp_nblk       (tlp_nblk),
+    .tlp_late       (tlp_late),
     .alloc_valid    (alloc_valid),
     .alloc_tag      (alloc_tag),
     .alloc_blk      (alloc_blk),
