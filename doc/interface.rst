@@ -115,11 +115,13 @@ A TLP that was open before the beat is treated as if it had ended with
 ``end_bad`` at that point, and so also sets STATUS bit 4. The framing state is
 closed after the beat.
 
-A beat that finds the crossing buffer full is dropped and sets STATUS bit 6,
+With ``SLOTS`` of 1 or 2 the crossing buffer does not fill while the partner
+keeps within the counters, nullified TLPs included. With ``SLOTS`` = 3, runs of
+short TLPs at three starts a beat can fill it (rxbuf specification, section
+Rates). A beat that finds the buffer full is dropped and sets STATUS bit 6,
 and the TLP that was open is rolled back as if it had ended with ``end_bad``
 (STATUS bit 4). The rest of that TLP is discarded when it arrives, and later
-beats that find the buffer full are treated alike. The rxbuf specification,
-section Rates, gives the traffic that can fill the buffer.
+beats that find the buffer full are treated alike.
 
 TLP types and credit classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

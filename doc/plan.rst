@@ -165,9 +165,9 @@ Per port, in data order, with the stages of the RTL.
      - 4
      - beat register and framing (A1), open TLP, block plan and charge
        (A2), tags, block slots and records (B), records packed toward lane
-       0 (C). Blocks without a slot are carried to the next cycle, and a
-       beat is held one more cycle only when its own and the carried blocks
-       exceed four.
+       0 (C). Up to four blocks without a slot are carried to the next
+       cycles (two at ``SLOTS`` = 3), and a beat is held one more cycle
+       only when its own and the carried blocks exceed six (four).
    * - Classifier and credits
      - partition, core
      - 2
@@ -181,17 +181,17 @@ Per port, in data order, with the stages of the RTL.
        write unless the bank is read (j+2)
    * - Descriptor queues
      - partition, core
-     - 6
-     - intake into an entry (j+1), wait (j+2, j+3) for the last block
-       number, which comes a cycle after the record when the block was
-       carried, link into the class list or abort with that cycle's block
-       numbers (j+4), push choice by credit and order (j+5), push to the top
-       (j+6)
+     - 5
+     - intake into an entry (j+1), wait (j+2) for the last block number,
+       link into the class list or abort with that cycle's block numbers
+       (j+3), push choice by credit and order (j+4), push to the top (j+5).
+       A record whose beat carried a block, and the records behind it until
+       a cycle without records, wait one or two cycles more.
    * - Descriptor output
      - top, core
      - 2
-     - two places per class, offer choice (j+7), descriptor on the pins
-       (j+8)
+     - two places per class, offer choice (j+6), descriptor on the pins
+       (j+7)
    * - Read port
      - top, core
      - 4
@@ -275,54 +275,40 @@ read port limits good TLPs to 1.05 blocks per ns. Two block slots a cycle,
 2.1 blocks per ns, cover two blocks a beat with 5% to spare. With ``SLOTS`` = 3
 short TLPs would need three blocks a beat.
 
-The aligner takes one beat a cycle and has two block slots a cycle. A block
-that finds no slot in the last cycle of its beat is carried into the next
-cycle, in which its beat is the older half of the window, so a beat of three
-or four blocks alone costs no extra cycle. At most two blocks are carried, and
-only blocks that lie wholly in their beat. A TLP that ends with ``end_bad``
-gets no block from its last beat, because its blocks go back to the bitmap
-anyway.
+The aligner takes one beat a cycle and has two block slots a cycle. Blocks
+that find no slot in the last cycle of their beat are carried into the next
+cycle, where they take the first slots, and carried blocks that again find no
+slot are carried once more. Up to four blocks are carried. The window keeps
+the three beats before the aligner's beat, so a carried block may also reach
+into the beat before its own. A TLP that ends with ``end_bad`` gets no block
+from its last beat, because its blocks go back to the bitmap anyway. A record
+whose beat carried a block waits one or two cycles longer in the descriptor
+queues, until its last block number is there, and every other record is
+linked without that wait.
 
-The aligner still holds a beat for a second cycle in two cases:
+The aligner holds a beat for a second cycle only when its own blocks and
+those carried into it exceed six. That needs more than two blocks a beat over
+a run of beats, by more than the four that can be carried, and after that one
+hold for every two blocks of further excess. The crossing buffer absorbs the
+extra cycle, and at line rate the 5% margin allows 0.05 holds per ns.
 
-* its own blocks and those carried into it exceed four,
-* the carried blocks and a block that reaches into the previous beat exceed
-  two.
+Only the credits of good TLPs limit the holds, because nullified TLPs cost
+one cycle a beat and no credit and can fill every other link cycle. The
+densest run that two starts a beat allow is a 68-byte write and three
+one-dword TLPs in two beats, five blocks against four slots. A run of g such
+groups gives its first hold at g = 4 and one more for every two groups after
+that, and it needs 4g header credits at once, so a partner that waits for
+them gets fewer TLPs through. With a partner that uses the counters in the
+cycle it samples them, runs of one to eight groups with nullified filler
+between them gave at most 0.032 holds per ns, against 0.073 with the two
+carried blocks and two-beat window of run 020 (run 021). The stream of
+Design review row F2, six good TLPs and a nullified one in six beats, no
+longer holds the aligner.
 
-The second case arises because slots are taken in link order, carried blocks
-first, and a block that reaches into the previous beat cannot be carried, so
-all of them must find a slot in the beat's first cycle. For the first case the
-blocks must exceed two a beat over a run of consecutive beats by more than the
-two that can be carried, and the shortest such run is a beat of four blocks
-right after a beat of three: seven blocks in two beats, against the 4.2 that
-two link cycles give. The crossing buffer absorbs the extra cycle, and at line
-rate the 5% margin allows one hold in twenty beats, or 0.05 holds per ns.
-
-Only the credits of good TLPs limit the holds, because nullified TLPs cost one
-cycle a beat and no credit and can fill every other link cycle. The fewest
-good TLPs per hold that we know of is six, in this stream of writes with
-3-dword headers (dwords counted from the start of the beat in which X starts):
-
-* X of 68 bytes at 0 to 19, A and B of one dword at 20 to 27, then idle to 31,
-* C of one dword at 32 to 35, D of 68 bytes at 36 to 55 and E of one dword at
-  56 to 59,
-* F of 100 bytes at 60 to 87, which ends with ``end_bad``.
-
-The beat of dwords 16 to 31 writes both blocks of X and carries A and B, the
-next writes A and B and carries C, and the one after writes C and the first
-block of D and carries the second block of D and E. The first block of F
-(dwords 63 to 78) then reaches back into that beat behind two carried blocks,
-so the beat of dwords 64 to 79 is held. The 32 header credits allow about 0.43
-good TLPs per ns, so the pattern can repeat about every 14 ns, which gives
-0.071 holds per ns against the 0.05 that the margin covers. The crossing
-buffer then gains about 0.021 beats per ns and fills its 62 entries in about
-3 us, after which beats are dropped and STATUS bit 6 is set. With P and Cpl TLPs
-alone the pattern still gives 0.053 holds per ns. This stays open (Design
-review, row F2). A third block slot toward the top, or a window of three beats
-in which a spanning block can be carried, would remove it. Streams of TLPs
-with at most 64 bytes of payload never hold the aligner, and neither do
-224-byte writes each followed in their last beat by a one-dword TLP, whichever
-of them are nullified.
+With ``SLOTS`` = 3 two blocks are carried and a beat is held when its own
+and the carried blocks exceed four, since three starts a beat bring a tag
+back one cycle sooner. Short TLPs at three starts a beat need three blocks a
+beat there, which no carry covers.
 
 The read port returns one block per cycle, 1.05 blocks per ns. A stream of
 256-byte writes needs 0.94 blocks per ns and is carried. Payloads just above a
@@ -411,7 +397,7 @@ once.
    * - Aligner, to the record at the descriptor queues
      - 4 cycles
    * - Descriptor queues and output, to the ``descN_`` pins
-     - 8 cycles
+     - 7 cycles
    * - Reads of the blocks and the release from the top
      - 5 cycles
    * - Release capture, counter update and Gray step
@@ -419,9 +405,9 @@ once.
    * - Synchronizer and ``fcN_`` register, with up to a cycle of phase
      - 4 ns
    * - Block's own latency after the TLP's last beat
-     - about 34 ns
+     - about 33 ns
    * - Credit loop, with the TLP's own length D
-     - 40 + 34 + D ns
+     - 40 + 33 + D ns
 
 A class with H header credits and loop L sustains at most H / L TLPs per ns.
 The table gives P alone (16 headers, 4-dword headers, no digest).
@@ -438,32 +424,32 @@ The table gives P alone (16 headers, 4-dword headers, no digest).
      - Sustained
    * - 64 bytes
      - 1.25
-     - 75 ns
+     - 74 ns
      - 0.27 beats/ns
      - 1.31 beats/ns
-     - 136 Gb/s
+     - 138 Gb/s
    * - 68 bytes
      - 1.31
-     - 75 ns
+     - 74 ns
      - 0.28 beats/ns
      - 0.69 beats/ns
-     - 143 Gb/s
+     - 145 Gb/s
    * - 128 bytes
      - 2.25
-     - 76 ns
-     - 0.47 beats/ns
+     - 75 ns
+     - 0.48 beats/ns
      - 1.18 beats/ns
-     - 242 Gb/s
+     - 245 Gb/s
    * - 256 bytes
      - 4.25
-     - 78 ns
-     - 0.87 beats/ns
+     - 77 ns
+     - 0.88 beats/ns
      - 1.12 beats/ns
-     - 445 Gb/s
+     - 451 Gb/s
 
 A 256-byte stream in one class stays under the 506 Gb/s target, and each
 nanosecond of the block's own latency costs about 1.3% of it. Cpl alone (8
-headers) sustains 219 Gb/s. The workload reaches the target only with traffic
+headers) sustains 222 Gb/s. The workload reaches the target only with traffic
 spread over P and Cpl, for example two posted writes to one completion, where
 P needs about 12 of its 16 headers and Cpl about 6 of its 8. Header credits
 also cap the usable buffer at 128 of 1024 blocks. This is an open finding of
