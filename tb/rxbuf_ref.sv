@@ -23,6 +23,13 @@ package rxbuf_ref_pkg;
     bit strict_order = 1'b1;
     int idle_percent = 0;  // beats left empty, also inside a TLP
     int start_align = 1;   // a TLP starts only at a dword index that is a multiple of this
+    int view_delay = 40;   // link cycles from export to the partner's view
+    stream_t stream = STREAM_NONE;
+    rxbuf_tlp stream_next [$];   // the next group of the stream, made before it fits
+    bit stream_waited;           // the next pattern has waited its beat
+    bit stream_burst;            // clusters go back to back
+    int unsigned stream_groups;
+    int unsigned stream_fillers;
     bit partner_up;
     int limit_header [3];
     int limit_data [3];    // 64-byte units
@@ -122,14 +129,23 @@ package rxbuf_ref_pkg;
 
     // Credit for the first TLPs of the send queue together.
     function bit group_credit(int count);
+      rxbuf_tlp first [$];
+      for (int i = 0; i < count && i < send_queue.size(); i++) begin
+        first.push_back(send_queue[i]);
+      end
+      return room_for(first);
+    endfunction
+
+    // Credit for every TLP of a list together.
+    function bit room_for(rxbuf_tlp tlps [$]);
       int headers [3];
       int credits [3];
       headers = '{0, 0, 0};
       credits = '{0, 0, 0};
-      for (int i = 0; i < count && i < send_queue.size(); i++) begin
-        if (send_queue[i].tlp_class >= 0) begin
-          headers[send_queue[i].tlp_class] += 1;
-          credits[send_queue[i].tlp_class] += send_queue[i].data_credits();
+      foreach (tlps[i]) begin
+        if (tlps[i].tlp_class >= 0) begin
+          headers[tlps[i].tlp_class] += 1;
+          credits[tlps[i].tlp_class] += tlps[i].data_credits();
         end
       end
       for (int c = 0; c < 3; c++) begin
@@ -167,6 +183,136 @@ package rxbuf_ref_pkg;
         end
       end
       return -1;
+    endfunction
+
+    // STREAMS
+    // The link asks for more when the send queue runs dry, with the dword it has reached in the
+    // beat. Nullified fillers cost no credit and take every link cycle that good TLPs leave.
+    function void refill(int position);
+      if (!partner_up) begin
+        return;
+      end
+      case (stream)
+        STREAM_SPAN:    refill_span(position);
+        STREAM_CLUSTER: refill_cluster(position);
+        default: ;
+      endcase
+    endfunction
+
+    function void send_filler(int beats);
+      rxbuf_tlp tlp;
+      tlp = make(KIND_MWR, 16 * beats - 4, 1'b1);
+      tlp.end_bad = 1'b1;
+      tlp.forced = 1'b1;
+      tlp.start_dword = 0;
+      send(tlp);
+      stream_fillers++;
+    endfunction
+
+    // A good TLP of a class with the given payload. Non-posted data comes only as a one-dword
+    // configuration write.
+    function rxbuf_tlp make_good(int tlp_class, int dwords);
+      case (tlp_class)
+        CLASS_P:  return make(KIND_MWR, dwords, 1'b0);
+        CLASS_NP: return make(KIND_CFGWR, 1, 1'b0);
+        default:  return make(KIND_CPLD, dwords, 1'b0);
+      endcase
+    endfunction
+
+    // Six good TLPs at dwords 0, 20, 24, 32, 36 and 56 of six beats, and a nullified write of
+    // 100 bytes from dword 60 to 87. Its first block, dwords 63 to 78, reaches back behind two
+    // carried blocks, so the beat of dwords 64 to 79 is held. The pattern starts as soon as the
+    // partner's view has credit for the six good TLPs, or one beat later, half of the time each.
+    function void refill_span(int position);
+      int classes [6];
+      int dwords [6];
+      rxbuf_tlp good [$];
+      if (position != 0) begin
+        return;
+      end
+
+      if (stream_next.size() == 0) begin
+        rxbuf_tlp tail;
+        if (stream_groups % 2 == 0) begin
+          classes = '{CLASS_P, CLASS_NP, CLASS_CPL, CLASS_P, CLASS_P, CLASS_NP};
+        end else begin
+          classes = '{CLASS_P, CLASS_CPL, CLASS_NP, CLASS_P, CLASS_P, CLASS_CPL};
+        end
+        dwords = '{17, 1, 1, 1, 17, 1};
+        for (int i = 0; i < 6; i++) begin
+          stream_next.push_back(make_good(classes[i], dwords[i]));
+        end
+        stream_next[0].start_dword = 0;
+        stream_next[3].start_dword = 0;
+        tail = make(KIND_MWR, 25, 1'b0);
+        tail.end_bad = 1'b1;
+        tail.forced = 1'b1;
+        stream_next.push_back(tail);
+      end
+      for (int i = 0; i < 6; i++) begin
+        good.push_back(stream_next[i]);
+      end
+
+      if (!room_for(good)) begin
+        send_filler(1 + random(2));
+      end else if (!stream_waited && random(2) == 0) begin
+        send_filler(1);
+        stream_waited = 1'b1;
+      end else begin
+        foreach (stream_next[i]) begin
+          send(stream_next[i]);
+        end
+        stream_next.delete();
+        stream_waited = 1'b0;
+        stream_groups++;
+      end
+    endfunction
+
+    // A 68-byte write from dword 4 of a beat and three one-dword TLPs complete no block in the
+    // first beat and four in the second, and the last one-dword TLP opens the next beat, two
+    // starts a beat. A burst starts once the partner's view has credit for two clusters, and
+    // clusters follow back to back while the credit lasts. Two clusters in a row hold the aligner
+    // once, and longer bursts would only wait longer for their credit.
+    function void refill_cluster(int position);
+      localparam int BURST_CLUSTERS = 2;
+      int classes [4];
+      rxbuf_tlp burst [$];
+      if (position > 4) begin
+        return;
+      end
+
+      if (stream_next.size() == 0) begin
+        if (stream_groups % 2 == 0) begin
+          classes = '{CLASS_P, CLASS_NP, CLASS_CPL, CLASS_P};
+        end else begin
+          classes = '{CLASS_P, CLASS_CPL, CLASS_NP, CLASS_P};
+        end
+        stream_next.push_back(make_good(classes[0], 17));
+        for (int i = 1; i < 4; i++) begin
+          stream_next.push_back(make_good(classes[i], 1));
+        end
+        stream_next[0].start_dword = 4;
+      end
+      repeat (BURST_CLUSTERS) begin
+        foreach (stream_next[i]) begin
+          burst.push_back(stream_next[i]);
+        end
+      end
+
+      if (stream_burst && !room_for(stream_next)) begin
+        stream_burst = 1'b0;
+      end else if (position == 0 && room_for(burst)) begin
+        stream_burst = 1'b1;
+      end
+      if (stream_burst) begin
+        foreach (stream_next[i]) begin
+          send(stream_next[i]);
+        end
+        stream_next.delete();
+        stream_groups++;
+      end else if (position == 0) begin
+        send_filler(1 + random(2));
+      end
     endfunction
 
     function void partner_init(int header_limits [3], int data_limits [3]);
@@ -350,6 +496,17 @@ package rxbuf_ref_pkg;
       tlps_lost++;
     endfunction
 
+    // Whether a TLP of the class after the given index has this header. A descriptor that skips
+    // good TLPs then marks them lost, and later descriptors are still judged.
+    function bit due_later(int tlp_class, logic [127:0] header, int index);
+      for (int i = index + 1; i < pending.size(); i++) begin
+        if (pending[i].tlp_class == tlp_class && header_matches(pending[i], header)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // Check a descriptor that the crossbar took; returns its TLP, or null.
     function rxbuf_tlp take(int tlp_class, logic [127:0] header, logic [31:0] digest, int nblk,
                             logic [39:0] blocks);
@@ -376,10 +533,13 @@ package rxbuf_ref_pkg;
           break;
         end
         if (pending[index].fate != FATE_MAYBE) begin
-          fail($sformatf("%s: expected %s hdr %h %h %h %h", where, pending[index].describe(),
-                         pending[index].header[0], pending[index].header[1], pending[index].header[2],
-                         pending[index].header[3]));
-          return null;
+          if (!due_later(tlp_class, header, index)) begin
+            fail($sformatf("%s: expected %s hdr %h %h %h %h", where, pending[index].describe(),
+                           pending[index].header[0], pending[index].header[1], pending[index].header[2],
+                           pending[index].header[3]));
+            return null;
+          end
+          fail($sformatf("%s: no descriptor for the older %s", where, pending[index].describe()));
         end
         lose(pending[index]);
         pending.delete(index);

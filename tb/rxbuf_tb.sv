@@ -758,6 +758,7 @@ module rxbuf_tb;
     end
     final_checks();
     nullified_line_rate();
+    held_aligner_streams();
     final_checks();
   endtask
 
@@ -844,6 +845,95 @@ module rxbuf_tb;
       if (missing != 0) begin
         fail_rule($sformatf("port %0d: %0d good TLPs gave no descriptor after %s, sent within the counters", p, missing,
                        stream));
+        forget_missing(p);
+      end
+      apb_write(port_reg(p, REG_STATUS), 32'h1FF);
+      models[p].status_expect = 0;
+      models[p].status_maybe = 0;
+    end
+  endtask
+
+  // ALIGNER HELD AT LINE RATE
+  // The partner uses the counters in the cycle it samples them and fills every link cycle that
+  // good TLPs leave with nullified writes. The good TLPs hold the aligner a second cycle as often
+  // as the credits allow, either behind a block that spans two beats or with five blocks in two
+  // beats. No beat may be dropped and every good TLP must give its descriptor.
+  task automatic held_aligner_streams();
+    held_aligner_stream(STREAM_SPAN, "the six-beat stream with a block spanning behind two carried ones");
+    held_aligner_stream(STREAM_CLUSTER, "clusters of a 68-byte write and three one-dword TLPs");
+  endtask
+
+  task automatic held_aligner_stream(stream_t stream, string stream_name);
+    localparam realtime STREAM_NS = 10000.0;
+    realtime stop;
+    realtime dropped [PORTS];
+    int unsigned refused [PORTS];
+    logic [31:0] status;
+
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].strict_order = 1'b1;
+      models[p].view_delay = 0;
+      models[p].stream_groups = 0;
+      models[p].stream_fillers = 0;
+      models[p].stream_waited = 1'b0;
+      models[p].stream_burst = 1'b0;
+      models[p].stream = stream;
+      refused[p] = beats_refused[p];
+      dropped[p] = -1.0;
+      window_beats[p] = 0;
+      window_cycles[p] = 0;
+    end
+    measuring = 1'b1;
+
+    // STATUS bit 6 read every microsecond, so that the first drop is reported with its time
+    stop = $realtime + STREAM_NS;
+    while ($realtime < stop) begin
+      #(1000.0);
+      for (int p = 0; p < PORTS; p++) begin
+        if (dropped[p] < 0.0) begin
+          apb_read(port_reg(p, REG_STATUS), status);
+          if (status[ST_BEAT_DROP] !== 1'b0) begin
+            dropped[p] = $realtime;
+            fail_rule($sformatf("port %0d: STATUS bit 6 set by %s, sent within the counters, %0d groups in; no beat may be dropped then (requirements, one beat per link cycle)",
+                                p, stream_name, models[p].stream_groups));
+          end
+        end
+      end
+    end
+    measuring = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].stream = STREAM_NONE;
+      models[p].stream_next.delete();
+    end
+    wait_delivered(3000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].view_delay = 40;
+    end
+    repeat (8) begin
+      @(posedge apb_clk);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      int missing;
+      missing = models[p].send_queue.size() + models[p].outstanding();
+      note($sformatf("port %0d: %s, %0d groups and %0d fillers, %0d beats in %0d link cycles", p, stream_name,
+                     models[p].stream_groups, models[p].stream_fillers, window_beats[p], window_cycles[p]));
+      apb_read(port_reg(p, REG_STATUS), status);
+      if (dropped[p] < 0.0 && status[ST_BEAT_DROP] !== 1'b0) begin
+        fail_rule($sformatf("port %0d: STATUS bit 6 set by %s, sent within the counters; no beat may be dropped then (requirements, one beat per link cycle)",
+                            p, stream_name));
+      end
+      if (beats_refused[p] != refused[p]) begin
+        fail($sformatf("port %0d: %0d beats of %s refused with fc_ready low", p, beats_refused[p] - refused[p],
+                       stream_name));
+      end
+      if (window_beats[p] + 2 < window_cycles[p] || models[p].stream_groups < 100) begin
+        fail($sformatf("port %0d: %s sent %0d groups and %0d beats in %0d link cycles, too few to hold the aligner",
+                       p, stream_name, models[p].stream_groups, window_beats[p], window_cycles[p]));
+      end
+      if (missing != 0) begin
+        fail_rule($sformatf("port %0d: %0d good TLPs gave no descriptor after %s, sent within the counters", p,
+                            missing, stream_name));
         forget_missing(p);
       end
       apb_write(port_reg(p, REG_STATUS), 32'h1FF);

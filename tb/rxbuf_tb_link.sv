@@ -26,13 +26,12 @@ module rxbuf_tb_link
   input  logic [11:0]          fc_cpld
 );
 
-  localparam int UPDATE_DELAY = 40;  // link cycles from export to the partner's view
-
   rxbuf_tlp current = null;
   int current_dword = 0;
   rxbuf_tlp on_bus [$];              // TLPs with dwords in the beat on the bus
   rxbuf_tlp ending [$];              // those of them that end there
   logic [60:0] view_line [$];
+  logic [60:0] view_last = '0;
   bit view_ready = 1'b0;
   int header_now [3];
   int data_now [3];
@@ -154,12 +153,13 @@ module rxbuf_tb_link
     on_bus.delete();
     ending.delete();
 
-    // PARTNER VIEW, 40 NS LATE
+    // PARTNER VIEW, 40 NS LATE OR AS SET
+    // A longer delay holds the last view until the line has filled again.
     view_line.push_back({was_running && fc_ready === 1'b1, fc_ph, fc_pd, fc_nph, fc_npd, fc_cplh, fc_cpld});
-    view = '0;
-    if (view_line.size() > UPDATE_DELAY) begin
-      view = view_line.pop_front();
+    while (view_line.size() > model.view_delay) begin
+      view_last = view_line.pop_front();
     end
+    view = view_last;
     header_view[CLASS_P] = gray_to_binary(16'(view[59:52]), 8);
     data_view[CLASS_P] = gray_to_binary(16'(view[51:40]), 12);
     header_view[CLASS_NP] = gray_to_binary(16'(view[39:32]), 8);
@@ -238,8 +238,17 @@ module rxbuf_tb_link
       int take;
       if (current == null) begin
         int index;
+        if (model.send_queue.size() == 0) begin
+          model.refill(position);
+        end
         if (slot_start == SLOTS) begin
           break;
+        end
+        if (model.send_queue.size() > 0 && model.send_queue[0].start_dword >= 0) begin
+          if (position > model.send_queue[0].start_dword) begin
+            break;
+          end
+          position = model.send_queue[0].start_dword;
         end
         if (position % model.start_align != 0) begin
           position += model.start_align - position % model.start_align;

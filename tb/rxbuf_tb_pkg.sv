@@ -69,6 +69,13 @@ package rxbuf_tb_pkg;
     PATTERN_PULSE       // class c on cycles k * ready_period[c] + ready_offset[c]
   } ready_pattern_t;
 
+  // Traffic that the partner makes up while the link runs.
+  typedef enum int {
+    STREAM_NONE,
+    STREAM_SPAN,     // six good TLPs, then a nullified write whose first block spans behind two carried ones
+    STREAM_CLUSTER   // a 68-byte write and three one-dword TLPs, back to back
+  } stream_t;
+
   // ERRORS
   int errors = 0;
   int error_prints = 0;

@@ -31,6 +31,7 @@ package rxbuf_tb_tlp_pkg;
     bit end_bad;
     bit forced;                    // sent without credit
     int group;                     // starts only with credit for this many TLPs from it on
+    int start_dword = -1;          // starts only at this dword of a beat
     bit framing_victim;            // lost to a framing error
 
     // outcome, filled in by the reference model
