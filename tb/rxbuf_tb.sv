@@ -1373,8 +1373,69 @@ module rxbuf_tb;
     end
     drain(10000.0);
     held_beat();
+    header_limited_rates();
     final_checks();
   endtask
+
+  // RATES AT THE HEADER CREDIT LIMIT
+  // Each port sends posted writes of one payload size back to back, with 4-dword headers and no
+  // digest, and the crossbar takes every descriptor and reads its blocks at once. The partner sees
+  // the counters 40 ns late, so the posted header credits set each rate.
+  task automatic header_limited_rates();
+    localparam int PAYLOAD_DWORDS [PORTS] = '{16, 17, 32, 64};
+    int unsigned started [PORTS];
+
+    // Rates met before the descriptor stage was added, in Gb/s.
+    localparam real RATE_FLOOR [PORTS] = '{142.3, 147.7, 249.3, 447.9};
+
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].read_delay = 0;
+      models[p].read_gap_percent = 0;
+      models[p].strict_order = 1'b1;
+      models[p].view_delay = 40;
+    end
+    repeat (150) begin
+      top_up_writes(PAYLOAD_DWORDS);
+      #(20.0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      window_beats[p] = 0;
+      window_dwords[p] = 0;
+      window_cycles[p] = 0;
+      started[p] = models[p].tlps_started;
+    end
+    measuring = 1'b1;
+    repeat (1000) begin
+      top_up_writes(PAYLOAD_DWORDS);
+      #(20.0);
+    end
+    measuring = 1'b0;
+    stop_traffic();
+
+    // A TLP alone leaves part of its last beat empty, so the rate counts the dwords of accepted
+    // TLPs, 512 bits for 16 of them, to weigh only what the header credits let through.
+    for (int p = 0; p < PORTS; p++) begin
+      real rate;
+      rate = 32.0 * real'(window_dwords[p]) / real'(window_cycles[p] > 0 ? window_cycles[p] : 1);
+      note($sformatf("port %0d: %0d %0d-byte posted writes, %0d dwords in %0d beats and %0d link cycles", p,
+                     models[p].tlps_started - started[p], 4 * PAYLOAD_DWORDS[p], window_dwords[p], window_beats[p],
+                     window_cycles[p]));
+      $display("FIGURE rate_%0d %0.1f", 4 * PAYLOAD_DWORDS[p], rate);
+      if (rate < RATE_FLOOR[p]) begin
+        fail_rule($sformatf("port %0d: %0d-byte posted writes at %0.1f Gb/s, below the %0.1f Gb/s met before the descriptor stage was added",
+                            p, 4 * PAYLOAD_DWORDS[p], rate, RATE_FLOOR[p]));
+      end
+    end
+    drain(10000.0);
+  endtask
+
+  function automatic void top_up_writes(int payload_dwords [PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      while (models[p].send_queue.size() < 16) begin
+        void'(models[p].send_new(KIND_MWR, payload_dwords[p], 1'b1));
+      end
+    end
+  endfunction
 
   // HELD BEAT
   // The stream of the rxbuf specification, section Rates, holds the aligner for a second cycle on

@@ -28,6 +28,7 @@ module rxbuf_tb_link
 
   rxbuf_tlp current = null;
   int current_dword = 0;
+  int bus_dwords = 0;                // TLP dwords in the beat on the bus
   rxbuf_tlp on_bus [$];              // TLPs with dwords in the beat on the bus
   rxbuf_tlp ending [$];              // those of them that end there
   logic [60:0] view_line [$];
@@ -132,6 +133,7 @@ module rxbuf_tb_link
         beats_accepted[PORT]++;
         if (measuring) begin
           window_beats[PORT]++;
+          window_dwords[PORT] += bus_dwords;
         end
       end else begin
         beats_refused[PORT]++;
@@ -193,6 +195,7 @@ module rxbuf_tb_link
     slot_end = 0;
     position = 0;
     any = 1'b0;
+    bus_dwords = 0;
     if (model.idle_percent > 0 && model.random(100) < model.idle_percent) begin
       position = 16;
     end
@@ -289,6 +292,7 @@ module rxbuf_tb_link
       on_bus.push_back(current);
       any = 1'b1;
       position += take;
+      bus_dwords += take;
       current_dword += take;
       if (current_dword == current.wire_dwords()) begin
         eop[slot_end] = 1'b1;

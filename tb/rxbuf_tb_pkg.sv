@@ -159,6 +159,7 @@ package rxbuf_tb_pkg;
   int fc_header_seen [PORTS][3] = '{default: '{default: 0}};
   int fc_data_seen [PORTS][3] = '{default: '{default: 0}};
   int unsigned window_beats [PORTS] = '{default: 0};
+  int unsigned window_dwords [PORTS] = '{default: 0};  // of TLPs in the beats counted
   int unsigned window_cycles [PORTS] = '{default: 0};
   int unsigned beats_accepted [PORTS] = '{default: 0};
   int unsigned beats_refused [PORTS] = '{default: 0};
