@@ -758,6 +758,7 @@ module rxbuf_tb;
     end
     final_checks();
     nullified_line_rate();
+    held_aligner_streams();
     final_checks();
   endtask
 
@@ -844,6 +845,95 @@ module rxbuf_tb;
       if (missing != 0) begin
         fail_rule($sformatf("port %0d: %0d good TLPs gave no descriptor after %s, sent within the counters", p, missing,
                        stream));
+        forget_missing(p);
+      end
+      apb_write(port_reg(p, REG_STATUS), 32'h1FF);
+      models[p].status_expect = 0;
+      models[p].status_maybe = 0;
+    end
+  endtask
+
+  // ALIGNER HELD AT LINE RATE
+  // The partner uses the counters in the cycle it samples them and fills every link cycle that
+  // good TLPs leave with nullified writes. The good TLPs hold the aligner a second cycle as often
+  // as the credits allow, either behind a block that spans two beats or with five blocks in two
+  // beats. No beat may be dropped and every good TLP must give its descriptor.
+  task automatic held_aligner_streams();
+    held_aligner_stream(STREAM_SPAN, "the six-beat stream with a block spanning behind two carried ones");
+    held_aligner_stream(STREAM_CLUSTER, "clusters of a 68-byte write and three one-dword TLPs");
+  endtask
+
+  task automatic held_aligner_stream(stream_t stream, string stream_name);
+    localparam realtime STREAM_NS = 10000.0;
+    realtime stop;
+    realtime dropped [PORTS];
+    int unsigned refused [PORTS];
+    logic [31:0] status;
+
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].strict_order = 1'b1;
+      models[p].view_delay = 0;
+      models[p].stream_groups = 0;
+      models[p].stream_fillers = 0;
+      models[p].stream_waited = 1'b0;
+      models[p].stream_burst = 1'b0;
+      models[p].stream = stream;
+      refused[p] = beats_refused[p];
+      dropped[p] = -1.0;
+      window_beats[p] = 0;
+      window_cycles[p] = 0;
+    end
+    measuring = 1'b1;
+
+    // STATUS bit 6 read every microsecond, so that the first drop is reported with its time
+    stop = $realtime + STREAM_NS;
+    while ($realtime < stop) begin
+      #(1000.0);
+      for (int p = 0; p < PORTS; p++) begin
+        if (dropped[p] < 0.0) begin
+          apb_read(port_reg(p, REG_STATUS), status);
+          if (status[ST_BEAT_DROP] !== 1'b0) begin
+            dropped[p] = $realtime;
+            fail_rule($sformatf("port %0d: STATUS bit 6 set by %s, sent within the counters, %0d groups in; no beat may be dropped then (requirements, one beat per link cycle)",
+                                p, stream_name, models[p].stream_groups));
+          end
+        end
+      end
+    end
+    measuring = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].stream = STREAM_NONE;
+      models[p].stream_next.delete();
+    end
+    wait_delivered(3000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].view_delay = 40;
+    end
+    repeat (8) begin
+      @(posedge apb_clk);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      int missing;
+      missing = models[p].send_queue.size() + models[p].outstanding();
+      note($sformatf("port %0d: %s, %0d groups and %0d fillers, %0d beats in %0d link cycles", p, stream_name,
+                     models[p].stream_groups, models[p].stream_fillers, window_beats[p], window_cycles[p]));
+      apb_read(port_reg(p, REG_STATUS), status);
+      if (dropped[p] < 0.0 && status[ST_BEAT_DROP] !== 1'b0) begin
+        fail_rule($sformatf("port %0d: STATUS bit 6 set by %s, sent within the counters; no beat may be dropped then (requirements, one beat per link cycle)",
+                            p, stream_name));
+      end
+      if (beats_refused[p] != refused[p]) begin
+        fail($sformatf("port %0d: %0d beats of %s refused with fc_ready low", p, beats_refused[p] - refused[p],
+                       stream_name));
+      end
+      if (window_beats[p] + 2 < window_cycles[p] || models[p].stream_groups < 100) begin
+        fail($sformatf("port %0d: %s sent %0d groups and %0d beats in %0d link cycles, too few to hold the aligner",
+                       p, stream_name, models[p].stream_groups, window_beats[p], window_cycles[p]));
+      end
+      if (missing != 0) begin
+        fail_rule($sformatf("port %0d: %0d good TLPs gave no descriptor after %s, sent within the counters", p,
+                            missing, stream_name));
         forget_missing(p);
       end
       apb_write(port_reg(p, REG_STATUS), 32'h1FF);
@@ -1283,8 +1373,69 @@ module rxbuf_tb;
     end
     drain(10000.0);
     held_beat();
+    header_limited_rates();
     final_checks();
   endtask
+
+  // RATES AT THE HEADER CREDIT LIMIT
+  // Each port sends posted writes of one payload size back to back, with 4-dword headers and no
+  // digest, and the crossbar takes every descriptor and reads its blocks at once. The partner sees
+  // the counters 40 ns late, so the posted header credits set each rate.
+  task automatic header_limited_rates();
+    localparam int PAYLOAD_DWORDS [PORTS] = '{16, 17, 32, 64};
+    int unsigned started [PORTS];
+
+    // Rates met before the descriptor stage was added, in Gb/s.
+    localparam real RATE_FLOOR [PORTS] = '{142.3, 147.7, 249.3, 447.9};
+
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].read_delay = 0;
+      models[p].read_gap_percent = 0;
+      models[p].strict_order = 1'b1;
+      models[p].view_delay = 40;
+    end
+    repeat (150) begin
+      top_up_writes(PAYLOAD_DWORDS);
+      #(20.0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      window_beats[p] = 0;
+      window_dwords[p] = 0;
+      window_cycles[p] = 0;
+      started[p] = models[p].tlps_started;
+    end
+    measuring = 1'b1;
+    repeat (1000) begin
+      top_up_writes(PAYLOAD_DWORDS);
+      #(20.0);
+    end
+    measuring = 1'b0;
+    stop_traffic();
+
+    // A TLP alone leaves part of its last beat empty, so the rate counts the dwords of accepted
+    // TLPs, 512 bits for 16 of them, to weigh only what the header credits let through.
+    for (int p = 0; p < PORTS; p++) begin
+      real rate;
+      rate = 32.0 * real'(window_dwords[p]) / real'(window_cycles[p] > 0 ? window_cycles[p] : 1);
+      note($sformatf("port %0d: %0d %0d-byte posted writes, %0d dwords in %0d beats and %0d link cycles", p,
+                     models[p].tlps_started - started[p], 4 * PAYLOAD_DWORDS[p], window_dwords[p], window_beats[p],
+                     window_cycles[p]));
+      $display("FIGURE rate_%0d %0.1f", 4 * PAYLOAD_DWORDS[p], rate);
+      if (rate < RATE_FLOOR[p]) begin
+        fail_rule($sformatf("port %0d: %0d-byte posted writes at %0.1f Gb/s, below the %0.1f Gb/s met before the descriptor stage was added",
+                            p, 4 * PAYLOAD_DWORDS[p], rate, RATE_FLOOR[p]));
+      end
+    end
+    drain(10000.0);
+  endtask
+
+  function automatic void top_up_writes(int payload_dwords [PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      while (models[p].send_queue.size() < 16) begin
+        void'(models[p].send_new(KIND_MWR, payload_dwords[p], 1'b1));
+      end
+    end
+  endfunction
 
   // HELD BEAT
   // The stream of the rxbuf specification, section Rates, holds the aligner for a second cycle on
