@@ -283,8 +283,9 @@ the three beats before the aligner's beat, so a carried block may also reach
 into the beat before its own. A TLP that ends with ``end_bad`` gets no block
 from its last beat, because its blocks go back to the bitmap anyway. A record
 whose beat carried a block waits one or two cycles longer in the descriptor
-queues, until its last block number is there, and every other record is
-linked without that wait.
+queues, until its last block number is there, and so do the records behind
+it until a cycle without records. A stream without carried blocks never
+waits.
 
 The aligner holds a beat for a second cycle only when its own blocks and
 those carried into it exceed six. That needs more than two blocks a beat over
@@ -292,18 +293,26 @@ a run of beats, by more than the four that can be carried, and after that one
 hold for every two blocks of further excess. The crossing buffer absorbs the
 extra cycle, and at line rate the 5% margin allows 0.05 holds per ns.
 
-Only the credits of good TLPs limit the holds, because nullified TLPs cost
-one cycle a beat and no credit and can fill every other link cycle. The
-densest run that two starts a beat allow is a 68-byte write and three
-one-dword TLPs in two beats, five blocks against four slots. A run of g such
-groups gives its first hold at g = 4 and one more for every two groups after
-that, and it needs 4g header credits at once, so a partner that waits for
-them gets fewer TLPs through. With a partner that uses the counters in the
-cycle it samples them, runs of one to eight groups with nullified filler
-between them gave at most 0.032 holds per ns, against 0.073 with the two
-carried blocks and two-beat window of run 020 (run 021). The stream of
-Design review row F2, six good TLPs and a nullified one in six beats, no
-longer holds the aligner.
+Nullified TLPs cost one cycle a beat and no credit, can fill every other
+link cycle, and count with their blocks until their last beat: a nullified
+one-dword write whose digest lies in the next beat still writes its block.
+The densest run that two starts a beat allow is a 68-byte write and three
+one-dword TLPs in two beats, five blocks against four slots. Such runs give
+their first hold after 14 good TLPs (a run opened by the write and closed by
+a nullified one-dword write whose digest lies in the next beat), and a search
+over streams of this kind found no more than three holds in 30 good TLPs.
+More would need a longer dense run than the 32 header credits allow at once.
+
+The holds cannot fill the crossing buffer. Every header credit returns only
+after its TLP has left the buffer, so a backlog of B beats adds B ns to the
+credit loop L, and the 32 header credits allow 32 / (L + B) good TLPs per ns.
+At three holds in 30 good TLPs the holds stay within the 0.05 per ns that
+the margin covers once L + B reaches 64 ns. With a partner that sees the
+counters at once, L is about 45 ns for short TLPs, so the backlog settles
+below about 20 beats, against the buffer's 62 entries. The stream of Design
+review row F2, six good TLPs and a nullified one in six beats, no longer
+holds the aligner, and the nullify run sends it and runs of the dense groups
+at line rate for 10 us on every port.
 
 With ``SLOTS`` = 3 two blocks are carried and a beat is held when its own
 and the carried blocks exceed four, since three starts a beat bring a tag
@@ -486,7 +495,8 @@ Queues and buffers
      - 8
      - TLPs between their first block and the linking of their record. Tags
        are 3 bits and given in TLP order. The next TLP with the same tag
-       starts at least three beats after the previous one ends.
+       starts at least three beats after the previous one ends (two at
+       ``SLOTS`` = 3, where only two blocks are carried for that reason).
    * - Bank write registers
      - 1 a bank
      - A block given to a bank that is being read waits here.
