@@ -331,6 +331,7 @@ module rxbuf_tb;
   realtime window_ns = 2000.0;
   realtime watchdog_ns = 60000.0;
   bit traffic_on = 1'b0;       // keeps the send queues topped up
+  bit traffic_dense = 1'b0;    // with dense bursts instead of the mix
   int unsigned stall_taken [PORTS] = '{default: 0};
 
   // APB MASTER
@@ -1373,6 +1374,7 @@ module rxbuf_tb;
     end
     drain(10000.0);
     held_beat();
+    dense_bursts();
     header_limited_rates();
     final_checks();
   endtask
@@ -1473,6 +1475,115 @@ module rxbuf_tb;
     drain(10000.0);
     for (int p = 0; p < PORTS; p++) begin
       models[p].strict_order = 1'b0;
+    end
+  endtask
+
+  // DENSE BURSTS
+  // A group of a one-dword configuration write, a 68-byte write with a 3-dword header, a one-dword
+  // write and a one-dword completion fills two beats and completes five blocks in them, one more
+  // than the slots of two cycles. Eight groups take every default header credit, so a burst waits
+  // for all of them and then runs at line rate, and the blocks left over pile up until four are
+  // carried (two with three starts a beat) and the aligner holds its beat. Shape 1 puts a digest
+  // on every completion and nullifies every other one, some with the digest in the next beat.
+  // Shape 2 lengthens the writes to up to 20 dwords, and shape 3 starts at a random dword.
+  localparam int DENSE_TLPS = 32;
+
+  function automatic rxbuf_tlp add_dense_burst(int port, int shape);
+    rxbuf_ref model;
+    rxbuf_tlp first;
+    model = models[port];
+    for (int g = 0; g < DENSE_TLPS / 4; g++) begin
+      rxbuf_tlp tlp;
+      tlp = model.send_new(KIND_CFGWR, 1, 1'b0);
+      if (g == 0) begin
+        first = tlp;
+        first.group = DENSE_TLPS;
+        if (shape == 3) begin
+          first.start_dword = 1 + model.random(15);
+        end
+      end
+      void'(model.send_new(KIND_MWR, (shape == 2) ? 17 + g % 4 : 17, 1'b0));
+      void'(model.send_new(KIND_MWR, 1, 1'b0));
+      tlp = model.send_new(KIND_CPLD, 1, 1'b0, shape == 1);
+      tlp.end_bad = shape == 1 && g % 2 == 0;
+    end
+    return first;
+  endfunction
+
+  // Every shape on every port, then all again with one link cycle in ten left idle. A burst without
+  // idle cycles takes two beats a group, or four with one start a beat.
+  task automatic dense_bursts();
+    localparam realtime BURST_NS = (DENSE_TLPS / 4) * ((SLOTS > 1) ? 2.0 : 4.0) + 4.0;
+    rxbuf_tlp first [PORTS][4];
+    rxbuf_tlp last [PORTS][4];
+    logic [31:0] status;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        models[p].read_delay = 0;
+        models[p].read_gap_percent = 0;
+        models[p].strict_order = 1'b1;
+        models[p].idle_percent = 10 * pass;
+        for (int shape = 0; shape < 4; shape++) begin
+          first[p][shape] = add_dense_burst(p, shape);
+          last[p][shape] = models[p].send_queue[$];
+        end
+      end
+      wait_delivered(3000.0);
+
+      // line rate
+      if (pass == 0) begin
+        for (int p = 0; p < PORTS; p++) begin
+          for (int shape = 0; shape < 4; shape++) begin
+            realtime span;
+            span = last[p][shape].start_time - first[p][shape].start_time;
+            if (last[p][shape].fate == FATE_OPEN) begin
+              fail($sformatf("port %0d: dense burst of shape %0d not sent in full", p, shape));
+            end else if (span > BURST_NS) begin
+              fail($sformatf("port %0d: dense burst of shape %0d took %0.1f ns from its first start to its last, more than %0.1f",
+                             p, shape, span, BURST_NS));
+            end
+          end
+        end
+      end
+    end
+    repeat (8) begin
+      @(posedge apb_clk);
+    end
+
+    // descriptors and STATUS
+    for (int p = 0; p < PORTS; p++) begin
+      int missing;
+      missing = models[p].send_queue.size() + models[p].outstanding();
+      if (missing != 0) begin
+        fail_rule($sformatf("port %0d: %0d good TLPs of the dense bursts gave no descriptor, sent within the counters",
+                            p, missing));
+        forget_missing(p);
+      end
+      apb_read(port_reg(p, REG_STATUS), status);
+      if ((status[ST_WRITE_LOST:0] & ~(32'h1 << ST_NULLIFIED)) !== '0) begin
+        fail_rule($sformatf("port %0d: STATUS %h after the dense bursts, sent within the counters; only the nullified bit may be set",
+                            p, status[ST_WRITE_LOST:0]));
+      end
+      models[p].idle_percent = 0;
+      models[p].strict_order = 1'b0;
+    end
+  endtask
+
+  // Waits for the next dense burst of a port to leave the partner.
+  task automatic wait_burst_start(int port);
+    realtime give_up;
+    give_up = $realtime + 2000.0;
+    while (!(models[port].send_queue.size() > 0 && models[port].send_queue[0].group == DENSE_TLPS) &&
+           $realtime < give_up) begin
+      @(posedge pclk[port]);
+    end
+    while (models[port].send_queue.size() > 0 && models[port].send_queue[0].group == DENSE_TLPS &&
+           $realtime < give_up) begin
+      @(posedge pclk[port]);
+    end
+    if ($realtime >= give_up) begin
+      fail($sformatf("port %0d: no dense burst started within 2 us", port));
     end
   endtask
 
@@ -2111,12 +2222,19 @@ module rxbuf_tb;
     end
   endfunction
 
-  task automatic reset_core_in_traffic();
+  // With burst_cycles set, the pin falls that many link cycles into the next dense burst of port 0.
+  task automatic reset_core_in_traffic(int burst_cycles = -1);
     note_traffic("core reset");
     for (int p = 0; p < PORTS; p++) begin
       unsure[p] = 1'b1;
     end
     #(20.0);
+    if (burst_cycles >= 0) begin
+      wait_burst_start(0);
+      repeat (burst_cycles) begin
+        @(negedge pclk[0]);
+      end
+    end
     @(negedge core_clk);
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
@@ -2154,7 +2272,8 @@ module rxbuf_tb;
     end
   endtask
 
-  task automatic reset_link_in_traffic(int port, bit hold_posted);
+  // With burst_cycles set, the pin falls that many link cycles into the port's next dense burst.
+  task automatic reset_link_in_traffic(int port, bit hold_posted, int burst_cycles = -1);
     note_traffic($sformatf("link reset %0d", port));
     if (hold_posted) begin
       models[port].ready_mode[CLASS_P] = READY_OFF;
@@ -2162,6 +2281,12 @@ module rxbuf_tb;
     end
     unsure[port] = 1'b1;
     #(20.0);
+    if (burst_cycles >= 0) begin
+      wait_burst_start(port);
+      repeat (burst_cycles) begin
+        @(negedge pclk[port]);
+      end
+    end
     @(negedge pclk[port]);
     pclk_rst_n[port] = 1'b0;
     #(60.0);
@@ -2327,11 +2452,39 @@ module rxbuf_tb;
     if (traffic_on) begin
       for (int p = 0; p < PORTS; p++) begin
         if (models[p].send_queue.size() < 30) begin
-          add_mix(p, 30, 5);
+          if (traffic_dense) begin
+            void'(add_dense_burst(p, models[p].random(4)));
+          end else begin
+            add_mix(p, 30, 5);
+          end
         end
       end
     end
   end
+
+  // DENSE BURSTS UNDER RESETS
+  // The core reset falls twenty link cycles into a burst of port 0, while blocks are carried in the
+  // aligner and records wait for them in the descriptor queues. The link reset of each port falls
+  // a few link cycles into one of its own bursts.
+  task automatic resets_in_dense_bursts();
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].strict_order = 1'b1;
+    end
+    traffic_dense = 1'b1;
+    traffic_on = 1'b1;
+    reset_core_in_traffic(20);
+    for (int p = 0; p < PORTS; p++) begin
+      reset_link_in_traffic(p, 1'b0, 3 + 3 * p);
+    end
+    note_traffic("end of dense bursts");
+    traffic_on = 1'b0;
+    traffic_dense = 1'b0;
+    stop_traffic();
+    drain(10000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].strict_order = 1'b0;
+    end
+  endtask
 
   task automatic test_resets();
     reset_core_after_link();
@@ -2352,6 +2505,7 @@ module rxbuf_tb;
     traffic_on = 1'b0;
     stop_traffic();
     drain(10000.0);
+    resets_in_dense_bursts();
     rebase_held();
     rebase_minimum();
     final_checks();
