@@ -278,10 +278,12 @@ The workload run gave 506.9 Gb/s on seeds 1 to 7.
        The 62 entries fill in about 3 us, and then beats are dropped and
        STATUS bit 6 is set. P and Cpl alone still give 0.053 holds per ns.
      - high
-     - Not mended, and open. A third block slot toward the top or a
-       window of three beats, in which a spanning block can be carried,
-       would remove it.
-     - None yet.
+     - Mended after this review: the aligner keeps a window of four beats,
+       carries up to four blocks, spanning ones too, and carries them once
+       more when they find no slot. The plan's Rates gives the bound that
+       the credit loop then sets (rows G1 to G3).
+     - ``+test=nullify`` (the pattern at line rate for 10 us on every
+       port, with a partner that uses the counters at once)
    * - F3
      - The descriptor output can livelock. With P and Cpl each holding a
        descriptor, a crossbar that raises ``ready`` for P only at edges 10k
@@ -315,4 +317,55 @@ The workload run gave 506.9 Gb/s on seeds 1 to 7.
      - low
      - No RTL change. The interface specification's row now says that such a
        load is lost and must be written again (Requests that meet).
+     - None.
+
+The four-block carry, its four-beat window and the late stages of the
+descriptor queues that mend F2 were reviewed in the same way, against the RTL,
+with an aligner-only simulation of stage B and a search over dense streams.
+No fault was found in block order and data through carries, re-carries,
+holds, cut beats and resets, in the lateness that the aligner gives a
+record, in the order of the records through the late stages, or in the
+abort of nullified, malformed and over-credit TLPs. The staging tags keep one
+cycle of margin at ``SLOTS`` = 2 and at ``SLOTS`` = 3, where two blocks are
+carried for that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Apart from the nullify run's line-rate phase, no bench run reached
+       the new paths: none carried more than two blocks, re-carried one,
+       read the two oldest beats or marked a record two cycles late.
+       Rotating a twice-carried block out of the wrong beats, linking such a
+       record a cycle early, or holding only above eight blocks passed
+       every other run, and no run took a reset while blocks were carried.
+     - medium
+     - Bench phases of dense bursts that take every header credit, alone
+       and under a core reset and link resets. Each of the three changes
+       fails them with wrong read data or missing descriptors.
+     - ``+test=small_writes`` and ``+test=resets`` (dense bursts);
+       ``+test=nullify`` catches the three changes too
+   * - G2
+     - The plan's Rates took the densest run as the cheapest hold and left
+       out nullified TLPs. A run opened by the 68-byte write and closed by a
+       nullified one-dword write whose digest lies in the next beat holds
+       after 14 good TLPs, since that write's block counts, and a search
+       found three holds in 30 good TLPs at most.
+     - low
+     - Rates now counts nullified blocks, gives those figures, and bounds
+       the backlog by the credit loop, which every backlog lengthens.
+     - ``+test=nullify`` (dense groups at line rate)
+   * - G3
+     - Rates said that records without a carried block are linked without
+       the extra wait, but the records behind a late one also wait until a
+       cycle without records. The Staging tags row gave three beats of tag
+       margin, which is two at ``SLOTS`` = 3.
+     - low
+     - Both sentences corrected.
      - None.
