@@ -91,7 +91,7 @@ module rxbuf_fourstate_tb;
     .apb_rst_n        (apb_rst_n),
     .scan_en          (1'b0),
     .scan_mode        (1'b0),
-    .scan_in          (112'd0),
+    .scan_in          ('0),
     .scan_out         (),
     // PORT 0
     .rx0_valid        (rx_valid[0]),
