@@ -65,8 +65,8 @@ set_false_path -hold -from $resets
 
 # SCAN
 # The top's chain 0 shifts on the apb_clk root, chains 1 to 4 on pclk0 to pclk3 and 5 to 31 on
-# core_clk. Partition N's chains take bits 32 + 21N to 52 + 21N, of which the first two shift on
-# its pclk root and the other 19 on core_clk.
+# core_clk. Partition N's chains take bits 32 + 20N to 51 + 20N, of which the first two shift on
+# its pclk root and the other 18 on core_clk.
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[0] scan_en scan_mode}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[0] scan_en scan_mode}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[0]}]
@@ -74,10 +74,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[0]}]
 set fast_scan_in {}
 set fast_scan_out {}
 dict set outside_of core_clk $core_outside
-for {set chain 1} {$chain < 116} {incr chain} {
+for {set chain 1} {$chain < 112} {incr chain} {
     set clock core_clk
     if {$chain <= 4} { set clock pclk[expr {$chain - 1}] }
-    if {$chain >= 32 && ($chain - 32) % 21 < 2} { set clock pclk[expr {($chain - 32) / 21}] }
+    if {$chain >= 32 && ($chain - 32) % 20 < 2} { set clock pclk[expr {($chain - 32) / 20}] }
     set outside [dict get $outside_of $clock]
     set_input_delay {*}$outside -max 4000 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]

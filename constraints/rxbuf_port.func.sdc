@@ -42,12 +42,12 @@ set_output_delay {*}$core_outside -max 600 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # SCAN
-# Chains 0 and 1 shift on the pclk root and chains 2 to 20 on the core_clk root.
+# Chains 0 and 1 shift on the pclk root and chains 2 to 19 on the core_clk root.
 set link_scan_in [get_ports {scan_in[0] scan_in[1]}]
 set link_scan_out [get_ports {scan_out[0] scan_out[1]}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 2} {$chain < 21} {incr chain} {
+for {set chain 2} {$chain < 20} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }

@@ -134,8 +134,8 @@ Scan
      - 0
      - ``apb_clk``
 
-``scan_in`` and ``scan_out`` are 116 bits wide, one bit a chain. Bits [31:0]
-are the top's own chains and bits [32+21N+20:32+21N] are the chains of port
+``scan_in`` and ``scan_out`` are 112 bits wide, one bit a chain. Bits [31:0]
+are the top's own chains and bits [32+20N+19:32+20N] are the chains of port
 N's partition, as listed below.
 
 .. list-table::
@@ -158,14 +158,14 @@ N's partition, as listed below.
      - top
      - ``core_clk``
      - 27
-   * - [32+21N+1:32+21N]
+   * - [32+20N+1:32+20N]
      - partition N
      - ``pclkN``
      - 2
-   * - [32+21N+20:32+21N+2]
+   * - [32+20N+19:32+20N+2]
      - partition N
      - ``core_clk``
-     - 19
+     - 18
 
 Every chain stays within one root and one level, and no chain ends on the
 first stage of a synchronizer. The longest chain holds 964 flops. The

@@ -778,14 +778,14 @@ Scan
        use and for capture.
    * - ``scan_in``
      - in
-     - 116
+     - 112
      - Chain inputs: [31:0] the top's own chains (chain 0 on ``apb_clk``,
        1 to 4 on ``pclk0`` to ``pclk3``, 5 to 31 on ``core_clk``),
-       [32+21N+20:32+21N] partition N (chains 0 and 1 on ``pclkN``, 2 to 20
+       [32+20N+19:32+20N] partition N (chains 0 and 1 on ``pclkN``, 2 to 19
        on ``core_clk``).
    * - ``scan_out``
      - out
-     - 116
+     - 112
      - Chain outputs, numbered as ``scan_in``.
 
 The chains are stitched in the layout flow. The RTL ties ``scan_out`` to 0

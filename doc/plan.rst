@@ -114,7 +114,7 @@ repaired at the clock tree and once more on the routed top. Scan flops keep thei
 are crossings in ``func`` are timed for hold in ``shift``. Scan chains never
 cross a root or a level, never end on the first stage of a synchronizer, and
 hold at most 1,000 flops each, so one load takes at most 10 us of shift. The
-partition has 21 chains (2 on ``pclk`` and 19 on ``core_clk``) and the top 32
+partition has 20 chains (2 on ``pclk`` and 18 on ``core_clk``) and the top 32
 of its own. Full scan and clock gating are used throughout, and ``scan_en``
 drives the test enable of each clock gate.
 

@@ -33,7 +33,7 @@ package rxbuf_pkg;
   localparam logic [11:0] DEFAULT_CPLD = 12'd480;
 
   // SCAN
-  localparam int PORT_SCAN_CHAINS = 21;
+  localparam int PORT_SCAN_CHAINS = 20;
   localparam int TOP_SCAN_CHAINS  = 32;
   localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + 4 * PORT_SCAN_CHAINS;
 

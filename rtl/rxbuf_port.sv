@@ -9,9 +9,9 @@ module rxbuf_port #(
   input  logic                   scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   scan_mode,      // chains are stitched in the layout flow
-  input  logic [rxbuf_pkg::PORT_SCAN_CHAINS-1:0] scan_in,
+  input  logic [19:0]            scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [rxbuf_pkg::PORT_SCAN_CHAINS-1:0] scan_out,
+  output logic [19:0]            scan_out,
 
   // RECEIVE BUS
   input  logic                   rx_valid,

@@ -80,7 +80,7 @@ module rxbuf_tb;
   logic [2:0] rd_req_dcred [PORTS];
   logic rd_data_valid [PORTS];
   logic [511:0] rd_data [PORTS];
-  logic [rxbuf_pkg::SCAN_CHAINS-1:0] scan_out;
+  logic [111:0] scan_out;
 
   // APB
   logic apb_psel = 1'b0;
@@ -109,7 +109,7 @@ module rxbuf_tb;
     .apb_rst_n       (apb_rst_n),
     .scan_en         (1'b0),
     .scan_mode       (1'b0),
-    .scan_in         ('0),
+    .scan_in         (112'h0),
     .scan_out        (scan_out),
     .rx0_valid       (rx_valid[0]),
     .rx0_data        (rx_data[0]),

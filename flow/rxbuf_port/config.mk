@@ -31,7 +31,7 @@ export PLACE_DENSITY     = 0.65
 
 # SCAN
 export SCAN_ENABLE       = scan_en
-export SCAN_CHAINS       = pclk 2 core_clk 19
+export SCAN_CHAINS       = pclk 2 core_clk 18
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
