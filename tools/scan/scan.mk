@@ -1,6 +1,6 @@
 # SCAN SHIFT SIMULATION
 # Every chain of both levels shifts a random pattern in shift mode on the layout's netlist. The
-# top's run links the partition's netlist into all four copies, so it covers all 116 chains.
+# top's run links the partition's netlist into all four copies, so it covers all 112 chains.
 SCAN_DIR    := $(BUILD)/scan
 SCAN_MODELS := models/fakeregfile_64x64.sv models/fakeram7_256x256.sv
 SCAN_CELLS  := $(foreach file,asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_INVBUF_RVT_TT_201020 \
