@@ -307,22 +307,22 @@ early: place views
 # The routed layout is held to the targets, utilization included. The check must also fail on
 # the settings in tests/cases, which break three targets, on a copy of the placed partition
 # with two chains joined into one over the length limit, and on a copy of the routed top with a
-# VDD strap on M8.
+# VDD strap on M8. Those copies are judged without the pending list.
 check: all
 	@$(call layout_env,rxbuf_port) python3 checks/floorplan.py rxbuf_port --def $(BUILD)/rxbuf_port/final.def
 	@$(call layout_env,rxbuf) python3 checks/floorplan.py rxbuf --def $(BUILD)/rxbuf/final.def
-	@if $(call layout_env,rxbuf_port) python3 checks/floorplan.py rxbuf_port --def $(BUILD)/rxbuf_port/final.def \
+	@if $(call layout_env,rxbuf_port) PENDING=/dev/null python3 checks/floorplan.py rxbuf_port --def $(BUILD)/rxbuf_port/final.def \
 		--settings flow/rxbuf_port/config.mk --settings tests/cases/rxbuf_port.bad.mk > $(BUILD)/rxbuf_port/bad_settings.log; then \
 		echo "the floorplan check passed bad settings"; exit 1; \
 	else echo "the floorplan check rejects tests/cases/rxbuf_port.bad.mk:"; grep FAIL $(BUILD)/rxbuf_port/bad_settings.log; fi
 	@python3 tests/cases/scan_join.py $(BUILD)/rxbuf_port/placed.def $(BUILD)/rxbuf_port/joined.def
-	@$(call layout_env,rxbuf_port) python3 checks/floorplan.py rxbuf_port \
+	@$(call layout_env,rxbuf_port) PENDING=/dev/null python3 checks/floorplan.py rxbuf_port \
 		--def $(BUILD)/rxbuf_port/joined.def > $(BUILD)/rxbuf_port/joined_chains.log || true
 	@grep -q '^FAIL chains: the longest' $(BUILD)/rxbuf_port/joined_chains.log || \
 		{ echo "the floorplan check passed a chain over the length limit"; exit 1; }
 	@echo "the floorplan check rejects two joined chains:"; grep FAIL $(BUILD)/rxbuf_port/joined_chains.log
 	@python3 tests/cases/supply_m8.py $(BUILD)/rxbuf/final.def $(BUILD)/rxbuf/supply_m8.def
-	@$(call layout_env,rxbuf) python3 checks/floorplan.py rxbuf \
+	@$(call layout_env,rxbuf) PENDING=/dev/null python3 checks/floorplan.py rxbuf \
 		--def $(BUILD)/rxbuf/supply_m8.def > $(BUILD)/rxbuf/supply_m8.log || true
 	@grep -q '^FAIL routing layers: VDD on .*M8 found' $(BUILD)/rxbuf/supply_m8.log || \
 		{ echo "the floorplan check passed a VDD strap on M8"; exit 1; }

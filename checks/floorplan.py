@@ -194,17 +194,45 @@ class Netlist:
 
 
 # CHECKS
+# PENDING
+# As in the other own checks, a miss whose key stands in signoff/pending prints OPEN and does not
+# fail the run, and a listed key whose check passes fails until its row is removed.
+def read_pending(path):
+    pending = {}
+    if not os.path.exists(path):
+        return pending
+    with open(path) as handle:
+        for line in handle:
+            if re.match(r"^\s*(#|$)", line):
+                continue
+            match = re.match(r"^(\S+)\s+(.+)$", line)
+            if not match:
+                raise CheckFailed("pending: cannot read the line '%s'" % line.rstrip())
+            pending[match.group(1)] = match.group(2)
+    return pending
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.failures = []
         self.lines = []
 
     def note(self, text):
         self.lines.append("NOTE " + text)
 
-    def check(self, ok, text):
-        self.lines.append(("PASS " if ok else "FAIL ") + text)
-        if not ok:
+    def check(self, ok, text, key=None):
+        listed = key is not None and "%s.%s" % (self.level, key) in self.pending
+        if ok and listed:
+            self.lines.append("STALE %s (passes: remove the row %s.%s from signoff/pending)" % (text, self.level, key))
+            self.failures.append(text)
+        elif ok:
+            self.lines.append("PASS " + text)
+        elif listed:
+            self.lines.append("OPEN " + text)
+        else:
+            self.lines.append("FAIL " + text)
             self.failures.append(text)
 
 
@@ -391,10 +419,10 @@ def check_chains(report, settings, design, netlist, scan_in, scan_out, first_cha
     report.check(not over, "chains: at most %s flops a chain as planned (%s)%s"
                  % (format(max(planned.values(), default=0), ","),
                     ", ".join("%s %d" % (root, length) for root, length in planned.items()),
-                    ("; over %s on %s" % (format(CHAIN_LIMIT, ","), over[0])) if over else ""))
+                    ("; over %s on %s" % (format(CHAIN_LIMIT, ","), over[0])) if over else ""), "chain_flops")
     longest = max(lengths, default=0)
     report.check(lengths and longest <= CHAIN_LIMIT, "chains: the longest holds %s flops, at most %s"
-                 % (format(longest, ","), format(CHAIN_LIMIT, ",")))
+                 % (format(longest, ","), format(CHAIN_LIMIT, ",")), "chain_flops")
     return index
 
 
@@ -520,8 +548,9 @@ def main():
     args = parser.parse_args()
     settings_files = args.settings or ["flow/%s/config.mk" % args.level]
     def_file = args.def_file or "build/%s/placed.def" % args.level
-    report = Report()
+    report = Report(args.level, {})
     try:
+        report.pending = read_pending(os.environ.get("PENDING", "signoff/pending"))
         settings = {}
         for settings_file in settings_files:
             settings.update(read_settings(settings_file))
