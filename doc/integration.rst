@@ -168,7 +168,8 @@ N's partition, as listed below.
      - 18
 
 Every chain stays within one root and one level, and no chain ends on the
-first stage of a synchronizer. The longest chain holds 964 flops. The
+first stage of a synchronizer. The partition's core_clk chains hold 1,022
+flops each, over the 1,000 that the plan allows (10.2 us a load). The
 reset synchronizer flops are not scanned, and ``scan_mode`` holds their
 outputs inactive. Every scan port is timed with a 4 ns budget on the shift
 clock.

@@ -308,7 +308,7 @@ after its TLP has left the buffer, so a backlog of B beats adds B ns to the
 credit loop L, and the 32 header credits allow 32 / (L + B) good TLPs per ns.
 At three holds in 30 good TLPs the holds stay within the 0.05 per ns that
 the margin covers once L + B reaches 64 ns. With a partner that sees the
-counters at once, L is about 45 ns for short TLPs, so the backlog settles
+counters at once, L is about 45 ns for short TLPs (run 021), so the backlog settles
 below about 20 beats, against the buffer's 62 entries. The stream of Design
 review row F2, six good TLPs and a nullified one in six beats, no longer
 holds the aligner, and the nullify run sends it and runs of the dense groups
