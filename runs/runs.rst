@@ -21,7 +21,9 @@ sign-off in parts on commit cbf82a7, after two RTL changes laid out both levels 
 DRC is the router's count. Run 020's rows are the partition's first whole run and the top's
 timing sessions that ended (its shift session at FF was stopped out of memory) on the layout of
 commit a25f1f9, after nine RTL commits; the top's TNS is not summed from those reports, and its
-DRC is the router's count.
+DRC is the router's count. Run 021's rows are the partition's whole run and the top's timing in
+parts on the layout of the RTL of 38a57e7; the top's TNS is not summed, and its DRC is the
+router's count.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +298,21 @@ DRC is the router's count.
      - 56 (tracks, routed edits)
      - 5,925 (router)
      - 214,935
+   * - 021
+     - rxbuf_port
+     - the aligner's carry widened and records wait only for carried blocks, laid out again, whole sign-off run (SIGNOFF PASS)
+     - 30.3
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 (deck)
+     - 15,345
+   * - 021
+     - rxbuf
+     - laid out again on the new partition, sign-off in parts; a layout with 116 scan ports was built and dropped
+     - 1.4
+     - not summed
+     - -30.8 (shift, FF)
+     - 38 (tracks, global route)
+     - 6,100 (router)
+     - 220,464
