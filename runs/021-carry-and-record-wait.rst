@@ -147,8 +147,9 @@ layout and the others on the second::
     021m  mutants 26 of 30 (86.7 %), control 19 of 20 (95 %): pass
     021b  structure, equiv, placement, crossings, grid, macros: pass; rtl open (36 wait counter
           registers of the descriptor output unpaired, as in run 020)
-    021c  gatesim 24 of 24 and lvs 7 of 7: pass; routing, power, corners, parasitics and
-          ir had not ended at the landing
+    021c  gatesim 24 of 24, lvs 7 of 7, power 8 of 8 (each partition at its own 83.34 mW),
+          parasitics 3 of 3 and corners 11 of 11: pass; routing and ir had not ended at the
+          landing
 
 Own checks on this layout: ``make targets`` (hold buffers 1.84% and 4.46%, SLVT 9.0% and 15.6%,
 utilization 58.4%, channels 11.95 um), ``make clocks clocks-flat`` (core_clk 589.0 ps, skew

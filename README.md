@@ -89,8 +89,8 @@ Closed, each by a run that passes:
   mutants, coverage, crossings, drc (55 of 272 windows), lvs and ir (run 021, on `af8f9da`).
 - At the top (run 021, in parts): lock, design, bench (20 of 20), coverage, goals, structure,
   placement, equiv, crossings, grid, macros, electrical and func slack at every corner pass,
-  and gatesim and lvs (run `021c`). Routing, power, corners, parasitics and ir did not end on
-  this layout before the landing, and its drc was not run.
+  and gatesim, lvs, power, corners and parasitics (run `021c`). Routing and ir did not end on this
+  layout before the landing, and its drc was not run.
 - The crossing buffer within the credits: the plan's six-beat stream, which dropped beats after
   3.3 to 7.5 us on `30f01fe` at `SLOTS` = 2 and 3, and bursts of dense groups now run 10 us at
   line rate on every port without a dropped beat (nullify run; `make bench-slots3` at
