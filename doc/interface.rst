@@ -115,13 +115,14 @@ A TLP that was open before the beat is treated as if it had ended with
 ``end_bad`` at that point, and so also sets STATUS bit 4. The framing state is
 closed after the beat.
 
-With ``SLOTS`` of 1 or 2 the crossing buffer does not fill while the partner
-keeps within the counters, nullified TLPs included. With ``SLOTS`` = 3, runs of
-short TLPs at three starts a beat can fill it (rxbuf specification, section
-Rates). A beat that finds the buffer full is dropped and sets STATUS bit 6,
-and the TLP that was open is rolled back as if it had ended with ``end_bad``
-(STATUS bit 4). The rest of that TLP is discarded when it arrives, and later
-beats that find the buffer full are treated alike.
+The crossing buffer does not fill while the partner keeps within the
+counters, nullified TLPs included. With ``SLOTS`` = 3 the core side stops the
+credit counters while 16 or more beats wait in the buffer (Credit outputs),
+since short TLPs at three starts a beat can outrun the aligner (rxbuf
+specification, section Rates). A beat that finds the buffer full is dropped
+and sets STATUS bit 6, and the TLP that was open is rolled back as if it had
+ended with ``end_bad`` (STATUS bit 4). The rest of that TLP is discarded when
+it arrives, and later beats that find the buffer full are treated alike.
 
 TLP types and credit classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,9 +334,11 @@ credits for P and Cpl, 2 for an NP AtomicOp) plus those three credits.
 
 While ``fcN_ready`` is 1, each counter only moves forward and advances by at
 most two codes per ``pclkN`` cycle, because the core side steps each counter
-by at most one code per ``core_clk`` cycle. When ``fcN_ready`` rises, each
-counter shows the credits that its class has free, or fewer while a recent
-release is still stepping through. These are the amounts for flow control
+by at most one code per ``core_clk`` cycle. With ``SLOTS`` = 3 the core side
+steps no counter while it sees 16 or more beats in the crossing buffer, and
+its view of the write pointer lags by up to five beats. When ``fcN_ready``
+rises, each counter shows the credits that its class has free, or fewer while
+a recent release is still stepping through. These are the amounts for flow control
 initialization, and they are never zero. While ``fcN_ready`` is 0
 the counters are not defined. ``fcN_ready`` is 1 only while the port's
 ``pclkN`` and core domains are both out of reset, CTRL.enable is 1 and the

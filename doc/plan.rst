@@ -316,8 +316,31 @@ at line rate for 10 us on every port.
 
 With ``SLOTS`` = 3 two blocks are carried and a beat is held when its own
 and the carried blocks exceed four, since three starts a beat bring a tag
-back one cycle sooner. Short TLPs at three starts a beat need three blocks a
-beat there, which no carry covers.
+back one cycle sooner. Two good one-dword TLPs and a nullified one-dword
+write whose digest lies in the next beat fill such a beat, and a run of 16
+of them holds the aligner about seven times. One run fits into every return
+of the header credits, about one per 107 ns with a full buffer, which is 0.065
+holds per ns, so the credit loop alone does not bound the backlog there.
+
+At ``SLOTS`` = 3 the core side therefore stops stepping the ``fcN_`` counters
+while it sees 16 or more beats in the crossing buffer. Its copy of the write
+pointer lags by up to five beats, so the counters stop by about 22 beats. The holds
+that follow are bounded by the good TLPs still to come:
+
+* Only the TLP left open after a beat can complete blocks in it without
+  ending good in it, at most two. A beat's blocks beyond two therefore never
+  exceed the good TLPs that end in it.
+* Each hold takes two blocks of that excess and up to two are carried, so N
+  good TLPs cost at most 1 + N / 2 holds.
+* Once the counters stop, the good TLPs not yet through the aligner are
+  within the header credits that the partner was given, at most the 32 that
+  the advertisements add up to, which gives at most 17 holds.
+
+The backlog thus stays below about 40 beats. The link side drops ordinary
+beats from 62 entries in its own view, which leads the real fill by up to
+five, so the margin is about 17 beats. At ``SLOTS`` of 1 and 2 the counters
+never stop, and the credit loop bounds the backlog as above. Every stream of
+``SLOTS`` = 1 is also one of ``SLOTS`` = 2.
 
 The read port returns one block per cycle, 1.05 blocks per ns. A stream of
 256-byte writes needs 0.94 blocks per ns and is carried. Payloads just above a

@@ -129,6 +129,7 @@ module rxbuf_port #(
   logic [4*SLOTS+3:0]   beat_eop_dw;
   logic [SLOTS:0]       beat_end_bad;
   logic                 parity_event;
+  logic                 crowded;
 
   rxbuf_port_cdc #(
     .SLOTS (SLOTS)
@@ -154,7 +155,8 @@ module rxbuf_port #(
     .beat_eop      (beat_eop),
     .beat_eop_dw   (beat_eop_dw),
     .beat_end_bad  (beat_end_bad),
-    .parity_event  (parity_event)
+    .parity_event  (parity_event),
+    .crowded       (crowded)
   );
 
   // CREDIT OUTPUTS AND REBASE HANDSHAKE
@@ -238,6 +240,7 @@ module rxbuf_port #(
     .beat_eop_dw    (beat_eop_dw),
     .beat_end_bad   (beat_end_bad),
     .link_cut       (link_cut),
+    .crowded        (crowded),
     .rebase_req     (rebase_req),
     .rebase_ack     (rebase_ack),
     .link_in_reset  (link_in_reset),

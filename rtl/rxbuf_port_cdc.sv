@@ -25,7 +25,8 @@ module rxbuf_port_cdc #(
   output logic [SLOTS:0]       beat_eop,
   output logic [4*SLOTS+3:0]   beat_eop_dw,
   output logic [SLOTS:0]       beat_end_bad,
-  output logic                 parity_event
+  output logic                 parity_event,
+  output logic                 crowded
 );
 
   localparam int MACROS = 9;
@@ -73,7 +74,8 @@ module rxbuf_port_cdc #(
     .beat_eop      (beat_eop),
     .beat_eop_dw   (beat_eop_dw),
     .beat_end_bad  (beat_end_bad),
-    .parity_event  (parity_event)
+    .parity_event  (parity_event),
+    .crowded       (crowded)
   );
 
   // MACROS

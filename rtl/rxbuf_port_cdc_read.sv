@@ -26,7 +26,8 @@ module rxbuf_port_cdc_read #(
   output logic [4*SLOTS+3:0]   beat_eop_dw,
   output logic [SLOTS:0]       beat_end_bad,
 
-  output logic                 parity_event
+  output logic                 parity_event,
+  output logic                 crowded         // the credit export pauses
 );
 
   localparam int S = SLOTS;
@@ -102,6 +103,28 @@ module rxbuf_port_cdc_read #(
     end else begin
       read_gray <= read_binary ^ (read_binary >> 1);
     end
+  end
+
+  // BACKLOG
+  // With three starts a beat the aligner can fall behind the link while the partner keeps within
+  // the credits. The credit export then pauses from 16 waiting beats on, which bounds what the
+  // partner can still send below the room that is left.
+  if (SLOTS > 2) begin : g_backlog
+    localparam logic [6:0] CROWDED_BEATS = 7'd16;
+
+    logic [6:0] backlog;
+
+    assign backlog = write_binary - read_binary;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        crowded <= 1'b0;
+      end else begin
+        crowded <= read_enable && (backlog >= CROWDED_BEATS);
+      end
+    end
+  end else begin : g_no_backlog
+    assign crowded = 1'b0;
   end
 
   // HOLD STAGE

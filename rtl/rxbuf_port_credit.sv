@@ -45,6 +45,7 @@ module rxbuf_port_credit
   input  logic [11:0]            cfg_cpld,
 
   // REBASE AND EXPORT
+  input  logic                   crowded,        // the crossing buffer is behind
   input  logic                   rebase_req,
   output logic                   rebase_ack,
   input  logic                   link_in_reset,
@@ -549,7 +550,7 @@ module rxbuf_port_credit
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
       .link_in_reset (link_in_reset),
-      .walk          (!rebase_due),
+      .walk          (!rebase_due && !crowded),
       .target        (alloc_hdr[c]),
       .gray          (gray_hdr[c]),
       .settled       (settled[2*c])
@@ -561,7 +562,7 @@ module rxbuf_port_credit
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
       .link_in_reset (link_in_reset),
-      .walk          (!rebase_due),
+      .walk          (!rebase_due && !crowded),
       .target        (alloc_data[c][13:2]),
       .gray          (gray_data[c]),
       .settled       (settled[2*c+1])
