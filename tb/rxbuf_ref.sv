@@ -27,9 +27,15 @@ package rxbuf_ref_pkg;
     stream_t stream = STREAM_NONE;
     rxbuf_tlp stream_next [$];   // the next group of the stream, made before it fits
     bit stream_waited;           // the next pattern has waited its beat
-    bit stream_burst;            // clusters go back to back
+    bit stream_burst;            // clusters go back to back, or a run of dense beats is on
     int unsigned stream_groups;
     int unsigned stream_fillers;
+    int stream_run;              // dense beats in the current run
+    int stream_after;            // beats since the last run of dense beats
+    rxbuf_tlp stream_open [$];   // nullified TLPs of a dense stream that the block may have charged
+    localparam int DENSE_RUN_BEATS = 16;
+    localparam int DENSE_RUN_FREE = 24;
+    localparam int DENSE_AFTER_BEATS = 100;
     bit partner_up;
     int limit_header [3];
     int limit_data [3];    // 64-byte units
@@ -116,14 +122,45 @@ package rxbuf_ref_pkg;
     endfunction
 
     // PARTNER CREDIT
+    // A nullified TLP of a dense stream costs the partner no credit. The block charges it at its
+    // header and undoes the charge at its end, which comes before any later header.
+    function int used_header(int tlp_class);
+      int used;
+      used = count_header[tlp_class];
+      foreach (stream_open[i]) begin
+        if (stream_open[i].charged && stream_open[i].epoch == epoch && stream_open[i].tlp_class == tlp_class) begin
+          used -= stream_open[i].charge_header;
+        end
+      end
+      return used;
+    endfunction
+
+    function int used_data(int tlp_class);
+      int used;
+      used = count_data[tlp_class];
+      foreach (stream_open[i]) begin
+        if (stream_open[i].charged && stream_open[i].epoch == epoch && stream_open[i].tlp_class == tlp_class) begin
+          used -= stream_open[i].charge_data;
+        end
+      end
+      return used;
+    endfunction
+
+    // Header credits of a class that the partner sees free.
+    function int headers_free(int tlp_class);
+      int room;
+      room = modulo(limit_header[tlp_class] - used_header(tlp_class), 256);
+      return (room > 128) ? 0 : room;
+    endfunction
+
     function bit has_credit(rxbuf_tlp tlp);
       int header_room;
       int data_room;
       if (tlp.forced || tlp.tlp_class < 0) begin
         return 1'b1;
       end
-      header_room = modulo(limit_header[tlp.tlp_class] - (count_header[tlp.tlp_class] + 1), 256);
-      data_room = modulo(4 * limit_data[tlp.tlp_class] - (count_data[tlp.tlp_class] + tlp.data_credits()), 16384);
+      header_room = modulo(limit_header[tlp.tlp_class] - (used_header(tlp.tlp_class) + 1), 256);
+      data_room = modulo(4 * limit_data[tlp.tlp_class] - (used_data(tlp.tlp_class) + tlp.data_credits()), 16384);
       return header_room <= 128 && data_room <= 8192;
     endfunction
 
@@ -149,8 +186,8 @@ package rxbuf_ref_pkg;
         end
       end
       for (int c = 0; c < 3; c++) begin
-        if (modulo(limit_header[c] - (count_header[c] + headers[c]), 256) > 128 ||
-            modulo(4 * limit_data[c] - (count_data[c] + credits[c]), 16384) > 8192) begin
+        if (modulo(limit_header[c] - (used_header(c) + headers[c]), 256) > 128 ||
+            modulo(4 * limit_data[c] - (used_data(c) + credits[c]), 16384) > 8192) begin
           return 1'b0;
         end
       end
@@ -160,7 +197,7 @@ package rxbuf_ref_pkg;
     // Which credit holds back the next TLP: 1 header, 2 data, 0 none.
     function int shortage(rxbuf_tlp tlp);
       int header_room;
-      header_room = modulo(limit_header[tlp.tlp_class] - (count_header[tlp.tlp_class] + 1), 256);
+      header_room = modulo(limit_header[tlp.tlp_class] - (used_header(tlp.tlp_class) + 1), 256);
       if (header_room > 128) begin
         return 1;
       end
@@ -193,10 +230,24 @@ package rxbuf_ref_pkg;
         return;
       end
       case (stream)
-        STREAM_SPAN:    refill_span(position);
-        STREAM_CLUSTER: refill_cluster(position);
+        STREAM_SPAN:        refill_span(position);
+        STREAM_CLUSTER:     refill_cluster(position);
+        STREAM_DENSE_FULL,
+        STREAM_DENSE_MIXED: refill_dense(position);
         default: ;
       endcase
+    endfunction
+
+    function void stream_start(stream_t new_stream);
+      stream = new_stream;
+      stream_next.delete();
+      stream_open.delete();
+      stream_groups = 0;
+      stream_fillers = 0;
+      stream_waited = 1'b0;
+      stream_burst = 1'b0;
+      stream_run = 0;
+      stream_after = DENSE_AFTER_BEATS;
     endfunction
 
     function void send_filler(int beats);
@@ -312,6 +363,127 @@ package rxbuf_ref_pkg;
         stream_groups++;
       end else if (position == 0) begin
         send_filler(1 + random(2));
+      end
+    endfunction
+
+    // DENSE BEATS
+    // Each beat opens with the digest of a nullified one-dword write with TD that started at dword
+    // 12 of the beat before, and ends with the next such write. A dense beat puts good one-dword
+    // TLPs between the two, at dwords 1 and 5, each in the class with the most header credits
+    // free. With three starts a beat it holds two of them, so three starts, three ends and three
+    // blocks. With two starts it holds one. With one start it holds only a good TLP at dword 1, and
+    // no write crosses its end. A filler leaves dwords 1 to 11 empty or, when a second start is
+    // left, fills them with a nullified 8-dword write.
+    //
+    // STREAM_DENSE_FULL starts a run once every header credit is free and keeps it up while a
+    // dense beat's credits are free. STREAM_DENSE_MIXED starts one at 24 free header credits, for
+    // up to 16 dense beats. In the 100 beats after such a run half of its fillers carry a good
+    // TLP at dword 1 and half end with a good write across the beat's end, each if a header
+    // credit is free.
+    function int most_free(int free [3]);
+      int best;
+      best = CLASS_P;
+      for (int c = CLASS_NP; c <= CLASS_CPL; c++) begin
+        if (free[c] > free[best]) begin
+          best = c;
+        end
+      end
+      return best;
+    endfunction
+
+    function void refill_dense(int position);
+      int free [3];
+      int total;
+      int advertised;
+      int dense_tlps;
+      int c;
+      bit good_tail;
+      rxbuf_tlp beat [$];
+      rxbuf_tlp good [$];
+      rxbuf_tlp tlp;
+      if (position > 1) begin
+        return;
+      end
+
+      // credits in view
+      while (stream_open.size() > 0 && stream_open[0].fate != FATE_OPEN) begin
+        void'(stream_open.pop_front());
+      end
+      total = 0;
+      advertised = 0;
+      for (int k = 0; k < 3; k++) begin
+        free[k] = headers_free(k);
+        total += free[k];
+        advertised += adv_header[k];
+      end
+      dense_tlps = (SLOTS > 2) ? 2 : 1;
+
+      // runs
+      if (stream_burst && (total < dense_tlps || (stream == STREAM_DENSE_MIXED && stream_run == DENSE_RUN_BEATS))) begin
+        stream_burst = 1'b0;
+        stream_after = 0;
+      end else if (!stream_burst && total >= ((stream == STREAM_DENSE_FULL) ? advertised : DENSE_RUN_FREE)) begin
+        stream_burst = 1'b1;
+        stream_run = 0;
+      end
+
+      // dwords 1 to 11
+      good_tail = 1'b0;
+      if (stream_burst) begin
+        for (int i = 0; i < dense_tlps; i++) begin
+          c = most_free(free);
+          tlp = make_good(c, 1);
+          tlp.start_dword = 1 + 4 * i;
+          free[c]--;
+          beat.push_back(tlp);
+          good.push_back(tlp);
+        end
+      end else if (stream == STREAM_DENSE_MIXED && stream_after < DENSE_AFTER_BEATS) begin
+        c = most_free(free);
+        if (SLOTS > 1 && random(2) == 0 && free[c] > 0) begin
+          tlp = make_good(c, 1);
+          tlp.start_dword = 1;
+          free[c]--;
+          beat.push_back(tlp);
+          good.push_back(tlp);
+        end
+        good_tail = random(2) == 0 && free[CLASS_P] > 0;
+      end
+      if (good.size() == 0 && SLOTS > 1 && random(2) == 0) begin
+        tlp = make(KIND_MWR, 8, 1'b0);
+        tlp.end_bad = 1'b1;
+        tlp.forced = 1'b1;
+        tlp.start_dword = 1;
+        beat.push_back(tlp);
+        stream_open.push_back(tlp);
+      end
+
+      // write across the end
+      if (SLOTS > 1 || !stream_burst) begin
+        tlp = make(KIND_MWR, 1, 1'b0, 1'b1);
+        tlp.start_dword = 12;
+        if (good_tail) begin
+          good.push_back(tlp);
+        end else begin
+          tlp.end_bad = 1'b1;
+          tlp.forced = 1'b1;
+          stream_open.push_back(tlp);
+        end
+        beat.push_back(tlp);
+      end
+
+      if (good.size() > 0 && !room_for(good)) begin
+        fail($sformatf("port %0d: no credit for the %0d good TLPs of a dense stream's beat", port, good.size()));
+      end
+      foreach (beat[i]) begin
+        send(beat[i]);
+      end
+      if (stream_burst) begin
+        stream_run++;
+        stream_groups++;
+      end else begin
+        stream_after++;
+        stream_fillers++;
       end
     endfunction
 

@@ -860,26 +860,36 @@ module rxbuf_tb;
   // as the credits allow, either behind a block that spans two beats or with five blocks in two
   // beats. No beat may be dropped and every good TLP must give its descriptor.
   task automatic held_aligner_streams();
-    held_aligner_stream(STREAM_SPAN, "the six-beat stream with a block spanning behind two carried ones");
-    held_aligner_stream(STREAM_CLUSTER, "clusters of a 68-byte write and three one-dword TLPs");
+    held_aligner_stream('{default: STREAM_SPAN});
+    held_aligner_stream('{default: STREAM_CLUSTER});
   endtask
 
-  task automatic held_aligner_stream(stream_t stream, string stream_name);
+  function automatic string stream_text(stream_t stream);
+    case (stream)
+      STREAM_SPAN:        return "the six-beat stream with a block spanning behind two carried ones";
+      STREAM_CLUSTER:     return "clusters of a 68-byte write and three one-dword TLPs";
+      STREAM_DENSE_FULL:  return "runs of dense beats from every header credit free";
+      STREAM_DENSE_MIXED: return "runs of dense beats from 24 header credits free, with good TLPs among the fillers";
+      default:            return "no stream";
+    endcase
+  endfunction
+
+  task automatic held_aligner_stream(stream_t streams [PORTS]);
     localparam realtime STREAM_NS = 10000.0;
+    realtime start;
     realtime stop;
+    realtime clear [PORTS];      // last read of STATUS bit 6 at 0
     realtime dropped [PORTS];
     int unsigned refused [PORTS];
+    int unsigned taken [PORTS];
     logic [31:0] status;
 
     for (int p = 0; p < PORTS; p++) begin
       models[p].strict_order = 1'b1;
       models[p].view_delay = 0;
-      models[p].stream_groups = 0;
-      models[p].stream_fillers = 0;
-      models[p].stream_waited = 1'b0;
-      models[p].stream_burst = 1'b0;
-      models[p].stream = stream;
+      models[p].stream_start(streams[p]);
       refused[p] = beats_refused[p];
+      taken[p] = models[p].descriptors_taken;
       dropped[p] = -1.0;
       window_beats[p] = 0;
       window_cycles[p] = 0;
@@ -887,7 +897,9 @@ module rxbuf_tb;
     measuring = 1'b1;
 
     // STATUS bit 6 read every microsecond, so that the first drop is reported with its time
-    stop = $realtime + STREAM_NS;
+    start = $realtime;
+    stop = start + STREAM_NS;
+    clear = '{default: start};
     while ($realtime < stop) begin
       #(1000.0);
       for (int p = 0; p < PORTS; p++) begin
@@ -895,8 +907,11 @@ module rxbuf_tb;
           apb_read(port_reg(p, REG_STATUS), status);
           if (status[ST_BEAT_DROP] !== 1'b0) begin
             dropped[p] = $realtime;
-            fail_rule($sformatf("port %0d: STATUS bit 6 set by %s, sent within the counters, %0d groups in; no beat may be dropped then (requirements, one beat per link cycle)",
-                                p, stream_name, models[p].stream_groups));
+            fail_rule($sformatf("port %0d: STATUS bit 6 set by %s, sent within the counters, between %0.0f and %0.0f ns into the stream, %0d groups in; no beat may be dropped then (requirements, one beat per link cycle)",
+                                p, stream_text(streams[p]), clear[p] - start, $realtime - start,
+                                models[p].stream_groups));
+          end else begin
+            clear[p] = $realtime;
           end
         end
       end
@@ -916,9 +931,14 @@ module rxbuf_tb;
 
     for (int p = 0; p < PORTS; p++) begin
       int missing;
+      string stream_name;
+      stream_name = stream_text(streams[p]);
       missing = models[p].send_queue.size() + models[p].outstanding();
       note($sformatf("port %0d: %s, %0d groups and %0d fillers, %0d beats in %0d link cycles", p, stream_name,
                      models[p].stream_groups, models[p].stream_fillers, window_beats[p], window_cycles[p]));
+      note($sformatf("port %0d: %0d good TLPs delivered in %0.0f ns, %0.3f per ns", p,
+                     models[p].descriptors_taken - taken[p], STREAM_NS,
+                     real'(models[p].descriptors_taken - taken[p]) / STREAM_NS));
       apb_read(port_reg(p, REG_STATUS), status);
       if (dropped[p] < 0.0 && status[ST_BEAT_DROP] !== 1'b0) begin
         fail_rule($sformatf("port %0d: STATUS bit 6 set by %s, sent within the counters; no beat may be dropped then (requirements, one beat per link cycle)",
@@ -941,6 +961,17 @@ module rxbuf_tb;
       models[p].status_expect = 0;
       models[p].status_maybe = 0;
     end
+  endtask
+
+  // DENSE STARTS
+  // Beats with every start slot used, between nullified fillers at line rate, for 10 us. Ports 0
+  // and 2 start a run of dense beats once every header credit is free, ports 1 and 3 once 24 are,
+  // and these also send good TLPs among the fillers after a run.
+  task automatic test_dense_starts();
+    stream_t streams [PORTS];
+    streams = '{STREAM_DENSE_FULL, STREAM_DENSE_MIXED, STREAM_DENSE_FULL, STREAM_DENSE_MIXED};
+    held_aligner_stream(streams);
+    final_checks();
   endtask
 
   // One class stalled, its header credits used up, then one forced TLP more.
@@ -3494,6 +3525,7 @@ module rxbuf_tb;
       "big_reads":     test_big_reads();
       "small_writes":  test_small_writes();
       "three_ends":    test_three_ends();
+      "dense_starts":  test_dense_starts();
       "bank_conflict": test_bank_conflict();
       "class_stall":   test_class_stall();
       "resets":        test_resets();

@@ -72,8 +72,10 @@ package rxbuf_tb_pkg;
   // Traffic that the partner makes up while the link runs.
   typedef enum int {
     STREAM_NONE,
-    STREAM_SPAN,     // six good TLPs, then a nullified write whose first block spans behind two carried ones
-    STREAM_CLUSTER   // a 68-byte write and three one-dword TLPs, back to back
+    STREAM_SPAN,         // six good TLPs, then a nullified write whose first block spans behind two carried ones
+    STREAM_CLUSTER,      // a 68-byte write and three one-dword TLPs, back to back
+    STREAM_DENSE_FULL,   // runs of dense beats once every header credit is free
+    STREAM_DENSE_MIXED   // runs of dense beats from 24 free header credits, good TLPs among the fillers
   } stream_t;
 
   // ERRORS
