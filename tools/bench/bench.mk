@@ -3,7 +3,7 @@
 # with SLOTS = N instead, from a copy of the RTL whose package sets BEAT_SLOTS to N, through the
 # defparam of tb/rxbuf_tb_slots.sv and the bench's own RXBUF_TB_SLOTS, and runs the listed tests. A run passes only with exit 0, its BENCH PASS line and
 # no ERROR line.
-BENCH_SLOTS_TESTS ?= three_ends nullify small_writes
+BENCH_SLOTS_TESTS ?= three_ends nullify small_writes dense_starts
 BENCH_SLOTS_TB    := tb/rxbuf_tb_pkg.sv tb/rxbuf_tb_tlp.sv tb/rxbuf_ref.sv tb/rxbuf_tb_link.sv tb/rxbuf_tb_xbar.sv \
 	tb/rxbuf_tb.sv tb/rxbuf_tb_slots.sv
 BENCH_SLOTS_MODELS := models/fakeregfile_64x64.sv models/fakeram7_256x256.sv
