@@ -368,7 +368,7 @@ CI_GROUPS := lock,design,bench,mutants,coverage
 ci: all
 	signoff run -j $(THREADS) signoff/rxbuf_port.toml --only $(CI_GROUPS) --out $(BUILD)/signoff-ci-rxbuf_port
 	signoff run -j $(THREADS) signoff/rxbuf.toml --only $(CI_GROUPS) --out $(BUILD)/signoff-ci-rxbuf
-	$(MAKE) bench-slots3 bench-slots3-fault early check equiv fourstate fourstate-fault scan-shift scan-fault scan-capture scan-capture-fault targets targets-fault \
+	$(MAKE) bench-slots1 bench-slots2 bench-slots3 bench-slots3-fault early check equiv fourstate fourstate-fault scan-shift scan-fault scan-capture scan-capture-fault targets targets-fault \
 		routed routed-fault
 
 # SIGN-OFF
