@@ -303,9 +303,10 @@ a nullified one-dword write whose digest lies in the next beat), and a search
 over streams of this kind found no more than three holds in 30 good TLPs.
 More would need a longer dense run than the 32 header credits allow at once.
 
-The holds cannot fill the crossing buffer. Every header credit returns only
-after its TLP has left the buffer, so a backlog of B beats adds B ns to the
-credit loop L, and the 32 header credits allow 32 / (L + B) good TLPs per ns.
+With ``SLOTS`` of 1 and 2 the holds cannot fill the crossing buffer. Every
+header credit returns only after its TLP has left the buffer, so a backlog of
+B beats adds B ns to the credit loop L, and the 32 header credits allow
+32 / (L + B) good TLPs per ns.
 At three holds in 30 good TLPs the holds stay within the 0.05 per ns that
 the margin covers once L + B reaches 64 ns. With a partner that sees the
 counters at once, L is about 45 ns for short TLPs (run 021), so the backlog settles
@@ -324,8 +325,8 @@ holds per ns, so the credit loop alone does not bound the backlog there.
 
 At ``SLOTS`` = 3 the core side therefore stops stepping the ``fcN_`` counters
 while it sees 16 or more beats in the crossing buffer. Its copy of the write
-pointer lags by up to five beats, so the counters stop by about 22 beats. The holds
-that follow are bounded by the good TLPs still to come:
+pointer lags by up to five beats, so the counters stop by about 22 beats. The
+holds that follow are bounded by the good TLPs still to come:
 
 * Only the TLP left open after a beat can complete blocks in it without
   ending good in it, at most two. A beat's blocks beyond two therefore never
@@ -339,8 +340,9 @@ that follow are bounded by the good TLPs still to come:
 The backlog thus stays below about 40 beats. The link side drops ordinary
 beats from 62 entries in its own view, which leads the real fill by up to
 five, so the margin is about 17 beats. At ``SLOTS`` of 1 and 2 the counters
-never stop, and the credit loop bounds the backlog as above. Every stream of
-``SLOTS`` = 1 is also one of ``SLOTS`` = 2.
+never stop, and the credit loop bounds the backlog as above, since every
+stream of ``SLOTS`` = 1 is also one of ``SLOTS`` = 2. The dense_starts run
+uses every start slot at each ``SLOTS`` for 10 us on every port.
 
 The read port returns one block per cycle, 1.05 blocks per ns. A stream of
 256-byte writes needs 0.94 blocks per ns and is carried. Payloads just above a

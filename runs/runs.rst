@@ -23,7 +23,8 @@ timing sessions that ended (its shift session at FF was stopped out of memory) o
 commit a25f1f9, after nine RTL commits; the top's TNS is not summed from those reports, and its
 DRC is the router's count. Run 021's rows are the partition's whole run and the top's timing in
 parts on the layout of the RTL of 38a57e7; the top's TNS is not summed, and its DRC is the
-router's count.
+router's count. Run 022 changed the RTL only at ``SLOTS`` = 3, so both netlists stayed
+the same and nothing was laid out; it has no rows.
 
 .. list-table::
    :header-rows: 1

@@ -28,20 +28,29 @@ counters, IR drop is open, and a whole run of the top cannot end within a sessio
 timing audit traces the 5,688 ports one at a time (run 018), so four checks (sdc, constrained,
 exceptions, clocks) stand as `tool:` rows in `signoff/pending`.
 
+At `SLOTS` = 3 good TLPs within the credits could still be lost when the crossing buffer
+filled. `15778ca` stops the credit counters at `SLOTS` = 3 while 16 or more beats wait in the
+buffer. At `SLOTS` = 2 it adds nothing: both levels synthesize to the same netlists as the RTL
+of `38a57e7`, byte for byte, the equivalence check proves each routed netlist of run 021 equal
+to the new RTL, and the layouts and their sign-off figures stand (run 022).
+
 **RTL freeze.** The RTL was frozen at commit `e5435a7` and changed since only for a reason from a
 report, a review or a failing test, each in its commit message: `2d05b2c` and `cbf82a7` (run
 019); `a58810e`, `fb1a68e`, `4dbe6b7`, `8e15555`, `16a9299`, `87b3b55`, `95c3e3c`, `d27202b` and
 `6b85fb3` (run 020); and `38a57e7` (run 021: a four-beat window and up to four carried blocks
 in the aligner, and records that wait for a carried block only when their beat carried one).
 `ef98771` widened the scan ports for a 21st partition chain and `bbb2f61` took that back (run
-021), so the RTL is that of `38a57e7`.
+021). `15778ca` (run 022) pauses the credit counters at `SLOTS` = 3 and builds no logic at
+`SLOTS` = 2, so the RTL laid out is that of `38a57e7`.
 
 ## Targets and results
 
 All figures come from the layouts of the RTL of `38a57e7`, both levels built at eight threads,
 and from the sign-off runs of run 021 on them: the partition's whole run (`rxbuf_port`, on
 `af8f9da`) and the top in parts (`021t` timing, `021a` and `021m` bench and mutants, `021b`
-structure and layout, `021c` lvs, ir, routing and power). The layout was built twice from the
+structure and layout, `021c` lvs, ir, routing and power). The bench, mutants and coverage ran
+again at both levels on `1b7c127` (run 022), which holds `15778ca` and the dense_starts run,
+with the figures below. The layout was built twice from the
 same inputs (before and after the scan chain change and its revert) and the router's figures
 came out the same, so `021t` and `021b`, which ran on the first build, stand for it. Timing is
 at the slow corner (SS) for setup and at every corner for hold, with 5% OCV and each corner's
@@ -72,7 +81,8 @@ typical-only views and are estimates.
 | Throughput `bench_rx_gbps`: the lowest port's accepted beats times 512 bits per `pclkN` cycle (Gb/s at 1 ns), over 2 us after 600 ns of warm-up. Every port sends 60% 256-byte writes (4-dword header), 30% 256-byte completions and 10% reads of 64 bytes to 4 KB, with a digest on one write or completion in eight. The partner sees the counters 40 ns late and starts any of its next eight TLPs that has credit. The crossbar model holds every `descN_ready` bit at 1 and reads each block once with free, one request a cycle in descriptor order, from the cycle after the transfer | >= 506 | 507.4 | 507.4 | bench `+test=workload` |
 | Posted writes of one size at the header-credit limit, 64, 68, 128 and 256 bytes (4-dword headers), partner 40 ns late, over 20 us after 3 us | the rates met before run 020: 142.3, 147.7, 249.3, 447.9 Gb/s | 142.3, 147.8, 249.4, 448.0 | the same | bench `+test=small_writes` |
 | No beat dropped within the credits: the plan's six-beat stream and dense bursts at line rate with nullified filler, partner with no lag, 10 us a port | STATUS bit 6 stays 0 | pass | pass | bench `+test=nullify` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 95% (26 of 30, 19 of 20) | 86.7% and 95% (26 of 30, 19 of 20, run `021m`) | sign-off mutants |
+| No beat dropped and every good TLP delivered at `SLOTS` = 1, 2 and 3: runs of 16 beats that use every start slot with one-dword TLPs and a nullified write across each beat boundary, partner with no lag, 10 us a port | STATUS bit 6 stays 0, no TLP missing | | pass at 1, 2 and 3 (run 022) | `make bench-slots1 bench-slots2 bench-slots3`, `+test=dense_starts` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 95% (26 of 30, 19 of 20) | 86.7% and 95% (26 of 30, 19 of 20, run 022) | sign-off mutants |
 | Line and branch coverage | 90% | pass | pass | sign-off coverage |
 | Size | requirements about 35,000 instances at the top and 275,000 in all, as placed; plan 70,000 synthesized cells at the top and 120,000 a partition (sign-off's bar 1.5 times, 105,000 at the top) | 64,924 synthesized (run 021); 64,765 placed (run 001) | 101,750 synthesized (run 021, open against the plan); 136,700 placed and about 396,000 in all (run 001, open) | sign-off size (buffers and ties aside); run 001 |
 
@@ -96,6 +106,11 @@ Closed, each by a run that passes:
   line rate on every port without a dropped beat (nullify run; `make bench-slots3` at
   `SLOTS` = 3). The plan's Rates gives the one hold left and why the backlog it builds stays
   below about 20 of the buffer's 62 entries.
+- The crossing buffer within the credits at `SLOTS` = 3: the dense_starts run's runs of 16
+  beats of three starts, which set STATUS bit 6 after 3.2 to 4.4 us on `655fcc0`, run 10 us on
+  every port without a dropped beat or a missing TLP, at `SLOTS` = 1, 2 and 3 (run 022). With
+  the counters stopped from 16 beats on, the plan's Rates bounds the backlog at `SLOTS` = 3 below
+  about 40 beats.
 - The posted rates at the header-credit limit are back at the figures met before run 020
   (small_writes run, which fails below them and failed on `30f01fe`), and `bench_rx_gbps` is
   507.4 Gb/s again.
@@ -158,37 +173,38 @@ Open (the misses of checks stand in `signoff/pending` with their figures):
   run at the top, nor did its drc on this layout.
 - The hand-off views (`make handoff`, `make handoff-check`) were last built and checked on the
   layout of run 020 and were not rebuilt on this one.
-- Surviving mutants. At the top (run `021m`): an aligner end-of-packet lane condition stuck at 1
-  (`rxbuf_port_align.sv:155`), which changes only lane 0's end dword where nothing reads it; the
-  credit export counter's joint reset (`rxbuf_port_credit_export.sv:29`), which only lengthens
-  the climb to `fcN_ready`, for which the interface specification gives no time limit; the link's
-  write decision with no room in the crossing buffer (`rxbuf_port_link.sv:209`), which no stream
-  within the credits reaches at `SLOTS` = 2 any more; the read side's power-on clear stuck
-  inactive (`rxbuf_port_cdc_read.sv:65`), which acts only while both domains are in reset; and
-  the aligner's tag counter stuck one bit high (`rxbuf_port_align.sv:608`), which shortens the
-  time before a tag is reused and shows nothing at the ports. In the partition (run 021): an nblk
-  bit that no legal stream reaches (`rxbuf_desc_queue.sv:261`), a clock gate inverted on one
-  entry (invisible without delays), the tail beats of a dropped TLP (`rxbuf_port_link.sv:214`),
-  which the core ignores as dwords outside a TLP, the core side's reload of an event count
-  while both sides are in reset (`rxbuf_port_cdc_event.sv:84`), which matters only when a
-  power-on reset is shorter than the specified four cycles of the slowest clock, and the reset of
-  the NP list's tail pointer (`rxbuf_desc_queue.sv:180`), which is written by the first push
-  after a reset before anything reads it.
+- Surviving mutants. At the top (run 022, as in run `021m`): an aligner end-of-packet lane
+  condition stuck at 1 (`rxbuf_port_align.sv:155`), which changes only lane 0's end dword where
+  nothing reads it; the credit export counter's joint reset (`rxbuf_port_credit_export.sv:29`),
+  which only lengthens the climb to `fcN_ready`, for which the interface specification gives no
+  time limit; the link's write decision with no room in the crossing buffer
+  (`rxbuf_port_link.sv:209`), which no stream within the credits reaches at `SLOTS` = 2 any more;
+  the read side's power-on clear stuck inactive (`rxbuf_port_cdc_read.sv:66`), which acts only
+  while both domains are in reset; and the aligner's tag counter stuck one bit high
+  (`rxbuf_port_align.sv:608`), which shortens the time before a tag is reused and shows nothing at
+  the ports. In the partition (run 022, as in run 021): an nblk bit that no legal stream reaches
+  (`rxbuf_desc_queue.sv:261`), a clock gate inverted on one entry (invisible without delays), the
+  tail beats of a dropped TLP (`rxbuf_port_link.sv:214`), which the core ignores as dwords outside
+  a TLP, the core side's reload of an event count while both sides are in reset
+  (`rxbuf_port_cdc_event.sv:84`), which matters only when a power-on reset is shorter than the
+  specified four cycles of the slowest clock, and the reset of the NP list's tail pointer
+  (`rxbuf_desc_queue.sv:180`), which is written by the first push after a reset before anything
+  reads it.
 - Weaknesses of the bench: the 64-byte posted rate is exactly at its floor (142.3 Gb/s), so a
   change worth 0.1 Gb/s fails the small_writes run; the malformed run's check of one-block
   aborts behind a write's tail arms its case on only 28 of 69 aborts of port 1; the class_stall
   run's case of a class pulsed once per 20 edges passes on the RTL before the descriptor
   output's second mend too (the pulse periods of 9 to 15 edges show that defect); the bench
-  prints only its first 40 errors; and the framing interrupt check of the malformed run has a
-  margin of one APB cycle.
+  prints only its first 40 errors; the framing interrupt check of the malformed run has a
+  margin of one APB cycle; and in the dense_starts run only the ports that wait for every header
+  credit failed on `655fcc0` (with dropped beats that held no good TLP), while the form that
+  puts good TLPs into the fillers and across the beat boundaries passed there at seeds 1 to 6, so
+  no run has shown a good TLP lost to a full buffer at `SLOTS` = 3.
 - The sign-off DRC deck ran on 55 of the partition's 272 windows and on 938 of the top's 4,686
   on the layout of run 019; a fault elsewhere would not be seen.
 - Power and IR drop of the register files and payload macros rest on typical-only views and are
   estimates.
 - The header credits limit the rate of small TLPs (design review S1).
-- At `SLOTS` = 3, runs of short TLPs at three starts a beat need three blocks a beat and can
-  fill the crossing buffer within the credits (interface specification, Link layer; plan,
-  Rates).
 - A core reset can lose a STATUS event on the pins in the last six apb_clk cycles before its pin
   falls, and a load that the core side takes up to edge 2 after it. The interface specification
   states both (Resets, and Requests that meet) and no bench run covers them (design review F4
@@ -212,8 +228,9 @@ It builds both levels from RTL through synthesis, placement, clock trees, global
 routing, fill and GDS (the partition's LEF and one Liberty view a corner in between), runs
 `signoff run --only lock,design,bench,mutants,coverage` at each level, the early sign-off on
 each placed DEF, the floorplan check, the equivalence check of each level's routed netlist, the
-four-state, scan shift and scan capture simulations, the bench at `SLOTS` = 3 (`make
-bench-slots3`, from a copy of the RTL whose package sets `BEAT_SLOTS` to 3), the own target
+four-state, scan shift and scan capture simulations, the bench at `SLOTS` = 1, 2 and 3 (`make
+bench-slots1 bench-slots2 bench-slots3`, each from a copy of the RTL whose package sets
+`BEAT_SLOTS`), the own target
 checks, the check of each level's routed slack and router violations (`make routed`), and the
 planted faults that each own check must catch. `make` alone rebuilds every result from
 committed files into `build/`. `make handoff` writes the hand-off views of the top into
