@@ -91,6 +91,21 @@ The bench, mutants and coverage ran again at both levels on ``1b7c127``
 The survivors are those of run 021 at both levels, the top's read-side clear now at
 ``rxbuf_port_cdc_read.sv:66``, one line lower than before.
 
-Not run again: every check that judges the layout (slack, electrical, drc, lvs, ir, routing,
-power and the rest), since the netlists are those of run 021, and the top's whole run, whose
+The partition's whole run on ``3281632`` (``signoff run -j 4 signoff/rxbuf_port.toml --record``,
+52 min) judged the layout of run 021 against the new RTL, and its figures in ``runs/signoff.csv``
+did not move::
+
+    SIGNOFF PASS rxbuf_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
+    figures: ... setup_slack_ns=0.030326 hold_slack_ns=0.0102 ... ir_drop_pct 0.445
+
+At the top, the checks that read the RTL ran on ``3281632`` (``--only
+equiv,rtl,gatesim,structure``): structure, equiv and gatesim (24 of 24) pass, and rtl stays
+open as in run 021, on the same 36 wait counter registers and the 856 that read them::
+
+    fail registers: 856 of 26643 registers' next states differ from the RTL: u_desc0.ready_back[0], ...
+    note: 36 registers of the RTL have no partner: u_desc3.give_way_step[7], ...
+
+Not run again at the top: the checks that judge only the layout (slack, electrical, drc, lvs,
+ir, routing, power and the rest), since its netlist is that of run 021, and the whole run, whose
 four ``tool:`` rows stand.

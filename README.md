@@ -96,7 +96,9 @@ Closed, each by a run that passes:
   session of its own from that corner's extraction and an SDC without driving cells.
 - The partition: SIGNOFF PASS in one whole run on the layout of `38a57e7` (run 021), every
   check including slack in both modes at every corner, electrical, bench (with the new phases),
-  mutants, coverage, crossings, drc (55 of 272 windows), lvs and ir (run 021, on `af8f9da`).
+  mutants, coverage, crossings, drc (55 of 272 windows), lvs and ir (run 021, on `af8f9da`),
+  and again with the same figures on `3281632`, which holds the RTL of `15778ca` and the
+  dense_starts run (run 022).
 - At the top (run 021, in parts): lock, design, bench (20 of 20), coverage, goals, structure,
   placement, equiv, crossings, grid, macros, electrical and func slack at every corner pass,
   and gatesim, lvs, power, corners and parasitics (run `021c`). Routing and ir did not end on this
