@@ -116,10 +116,10 @@ A TLP that was open before the beat is treated as if it had ended with
 closed after the beat.
 
 The crossing buffer does not fill while the partner keeps within the
-counters, nullified TLPs included. With ``SLOTS`` = 3 the core side stops the
-credit counters while 16 or more beats wait in the buffer (Credit outputs),
-since short TLPs at three starts a beat can outrun the aligner (rxbuf
-specification, section Rates). A beat that finds the buffer full is dropped
+counters, nullified TLPs included. With ``SLOTS`` = 3 the core side pauses the
+credit counters while the buffer backs up (Credit outputs), since short TLPs
+at three starts a beat can outrun the aligner (rxbuf specification, section
+Rates). A beat that finds the buffer full is dropped
 and sets STATUS bit 6, and the TLP that was open is rolled back as if it had
 ended with ``end_bad`` (STATUS bit 4). The rest of that TLP is discarded when
 it arrives, and later beats that find the buffer full are treated alike.
