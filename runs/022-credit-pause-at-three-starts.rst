@@ -107,5 +107,10 @@ open as in run 021, on the same 36 wait counter registers and the 856 that read 
     note: 36 registers of the RTL have no partner: u_desc3.give_way_step[7], ...
 
 Not run again at the top: the checks that judge only the layout (slack, electrical, drc, lvs,
-ir, routing, power and the rest), since its netlist is that of run 021, and the whole run, whose
-four ``tool:`` rows stand.
+ir, routing, power and the rest), since its netlist is that of run 021, and the whole run.
+
+The four checks of the top's ``tool:`` rows were tried again with signoff 1.6d (``--only
+sdc,constrained,exceptions,clocks``, from 00:35, beside the runs above). The six timing sessions
+ended after about 55 min and the func audit's two passes after about 2 h 25 min more. The shift
+audit's first pass reached 3,720 of the 5,688 ports in 1 h 13 min, at about ten ports a minute
+on ``rx0_data`` when it was stopped for the landing, so the four rows stand.

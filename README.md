@@ -172,7 +172,10 @@ Open (the misses of checks stand in `signoff/pending` with their figures):
   The sdc, constrained, exceptions and clocks checks have not judged the routed top; the early
   sign-off of the placed top (in CI) judges the same SDC for the first three, and `make clocks
   clocks-flat` measures insertion and skew. Levels and record, which need whole runs, did not
-  run at the top, nor did its drc on this layout.
+  run at the top, nor did its drc on this layout. Tried again with signoff 1.6d in run 022 (the
+  four checks alone, beside other runs), the timing sessions and the func audit's two passes
+  ended after about 3 h 20 min, and the run was stopped at the landing with the shift audit's
+  first pass at 3,720 of the 5,688 ports.
 - The hand-off views (`make handoff`, `make handoff-check`) were last built and checked on the
   layout of run 020 and were not rebuilt on this one.
 - Surviving mutants. At the top (run 022, as in run `021m`): an aligner end-of-packet lane
